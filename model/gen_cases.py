@@ -1,0 +1,607 @@
+"""Generates the testbench case files under tests/cases/ from the reference model."""
+
+import random
+import shutil
+import sys
+from pathlib import Path
+
+import wpe_model as wm
+import wpe_stats as ws
+
+CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
+
+SCENE_WIDTH = 320
+SCENE_HEIGHT = 256
+WINDOW_ORIGIN = ((40, 30), (64, 50))
+CTU_ORIGIN = ((110, 60), (150, 90))
+ADDR_STATUS = 0x10C
+ADDR_STATS_SLOT = 0x108
+ADDR_RATIO = 0x110
+ADDR_SOLVE = 0x114
+ADDR_DENOM = 0x118
+ADDR_DMAX = 0x13C
+
+
+def clip(value):
+    return min(wm.SAMPLE_MAX, max(0, value))
+
+
+# Hex files
+
+def write_hex(folder, name, digits, entries):
+    assert len(entries) < 16 ** digits
+    lines = [f"{len(entries):0{digits}X}"]
+    for entry in entries:
+        assert 0 <= entry < 16 ** digits
+        lines.append(f"{entry:0{digits}X}")
+    (folder / name).write_text("\n".join(lines) + "\n")
+
+
+def register_entries(writes):
+    return [(addr << 32) | (data & 0xFFFFFFFF) for addr, data in writes]
+
+
+def new_case(name):
+    folder = CASES / name
+    if folder.exists():
+        shutil.rmtree(folder)
+    folder.mkdir(parents=True)
+    return folder
+
+
+# Picture content
+
+def value_noise(rng, width, height, spacing, amplitude):
+    columns = width // spacing + 2
+    rows = height // spacing + 2
+    grid = [[rng.randrange(amplitude + 1) for _ in range(columns)] for _ in range(rows)]
+    area = spacing * spacing
+    out = []
+    for y in range(height):
+        gy, fy = divmod(y, spacing)
+        top, bottom = grid[gy], grid[gy + 1]
+        line = []
+        for x in range(width):
+            gx, fx = divmod(x, spacing)
+            value = (top[gx] * (spacing - fx) * (spacing - fy) + top[gx + 1] * fx * (spacing - fy)
+                     + bottom[gx] * (spacing - fx) * fy + bottom[gx + 1] * fx * fy)
+            line.append(value // area)
+        out.append(line)
+    return out
+
+
+def texture(rng, width, height, base=40, coarse=700, fine=250, noise=16):
+    low = value_noise(rng, width, height, 32, coarse)
+    high = value_noise(rng, width, height, 6, fine)
+    return [[clip(base + low[y][x] + high[y][x] + rng.randint(-noise, noise)) for x in range(width)]
+            for y in range(height)]
+
+
+def crop(picture, left, top, width, height, rng=None, noise=0):
+    return [[clip(picture[top + y][left + x] + (rng.randint(-noise, noise) if noise else 0))
+             for x in range(width)] for y in range(height)]
+
+
+class Scene:
+    """Two windows and two CTU buffers cut from one texture, so every block has a true vector pair."""
+
+    def __init__(self, rng):
+        picture = texture(rng, SCENE_WIDTH, SCENE_HEIGHT)
+        self.windows = [crop(picture, left, top, wm.WINDOW_WIDTH, wm.WINDOW_HEIGHT, rng, 6 * lst)
+                        for lst, (left, top) in enumerate(WINDOW_ORIGIN)]
+        self.ctus = [crop(picture, left, top, wm.CTU_SIZE, wm.CTU_SIZE, rng, 10) for left, top in CTU_ORIGIN]
+
+    @staticmethod
+    def truth(block):
+        buffer, bx, by = block
+        left, top = CTU_ORIGIN[buffer]
+        (l0x, l0y), (l1x, l1y) = WINDOW_ORIGIN
+        return (left + 16 * bx - l0x, top + 16 * by - l0y, left + 16 * bx - l1x, top + 16 * by - l1y)
+
+
+def legal(vector):
+    x0, y0, x1, y1 = vector
+    limit_x = wm.WINDOW_WIDTH - 16
+    limit_y = wm.WINDOW_HEIGHT - 16
+    return (min(limit_x, max(0, x0)), min(limit_y, max(0, y0)), min(limit_x, max(0, x1)), min(limit_y, max(0, y1)))
+
+
+def shifted(vector, offset):
+    return legal(tuple(v + d for v, d in zip(vector, offset)))
+
+
+# Candidate streams
+
+def make_round(vectors, ctx, first_block, tag, block=(0, 0, 0), refs=None, gaps=None):
+    size = len(vectors)
+    stream = []
+    for index, (x0, y0, x1, y1) in enumerate(vectors):
+        ref0, ref1 = refs[index] if refs else (0, 0)
+        cand = wm.Candidate(x0, y0, x1, y1, ref0, ref1, ctu_buf=block[0], bx=block[1], by=block[2],
+                            round_size=size, last=int(index == size - 1), first_block=first_block,
+                            ctx=ctx, tag=tag & 0xFF)
+        stream.append((gaps[index] if gaps else 0, cand))
+    return stream
+
+
+def check_trace(trace):
+    for rnd in trace.rounds:
+        low, high = rnd.completed_range()
+        assert low <= rnd.completed <= high, "completed count outside its range"
+
+
+def write_candidate_case(name, beats, weights, stream):
+    buffers = wm.Buffers()
+    buffers.apply(beats)
+    trace = wm.BlockModel(buffers, weights).run(stream)
+    check_trace(trace)
+    folder = new_case(name)
+
+    write_hex(folder, "ahb.hex", 11, register_entries(weights.register_writes()))
+    write_hex(folder, "win.hex", 36, [(dest << 139) | (addr << 128) | data for dest, addr, data in beats])
+    write_hex(folder, "cand.hex", 20, [(gap << 64) | cand.pack() for gap, cand in stream])
+    write_hex(folder, "regs.hex", 11, register_entries(weights.register_writes()))
+
+    results = []
+    for rnd in sorted(trace.rounds, key=lambda r: r.present):
+        low, high = rnd.completed_range()
+        results.append((high << 80) | (low << 64) | rnd.result_word())
+    write_hex(folder, "res.hex", 24, results)
+    write_hex(folder, "timing.hex", 8, [(present << 16) | accept for accept, present in wm.summarize(trace)])
+
+    report(name, trace)
+    return trace, buffers
+
+
+def report(name, trace):
+    latency = [present - accept for accept, present in wm.summarize(trace)]
+    bounded = [rnd.present - pair.accept for rnd in trace.rounds if wm.back_to_back(rnd) for pair in rnd.pairs]
+    dropped = sum(pair.dropped is not None for pair in trace.pairs)
+    print(f"{name}: {len(trace.pairs)} candidates, {len(trace.rounds)} results, "
+          f"refused cycles {sum(trace.refusals)} {trace.refusals}, shared reads {len(trace.shared_reads)}, "
+          f"dropped {dropped}, last result at {trace.rounds[-1].present - trace.pairs[0].accept}, "
+          f"largest latency {max(latency)}, over back-to-back rounds {max(bounded, default=0)}")
+
+
+# Workload: rounds of four on alternating contexts, no conflicts and no drops
+
+def workload_pattern(rng, center):
+    """Four vector pairs and weight entries around a search center."""
+    x0, y0, x1, y1 = center
+    kind = rng.randrange(3)
+    if kind == 0:
+        vectors = [center] * 4
+        refs = rng.sample([(a, b) for a in range(4) for b in range(4)], 4)
+    elif kind == 1:
+        step = rng.choice((1, 2))
+        vectors = [(x0 - step, y0, x1 + step, y1), (x0 + step, y0, x1 - step, y1),
+                   (x0, y0 - step, x1, y1 + step), (x0, y0 + step, x1, y1 - step)]
+        ref = (rng.randrange(4), rng.randrange(4))
+        refs = [ref] * 4
+    else:
+        vectors = [shifted(center, tuple(rng.randint(-1, 1) for _ in range(4))) for _ in range(4)]
+        refs = [(rng.randrange(4), rng.randrange(4)) for _ in range(4)]
+    return [legal(v) for v in vectors], refs
+
+
+def workload_case():
+    rng = random.Random(0x57504501)
+    scene = Scene(rng)
+    weights = wm.Weights([-2, 3, -5, 1], [1, -2, 0, 3], 6)
+    beats = wm.fill_beats(scene.windows, scene.ctus)
+    buffers = wm.Buffers()
+    buffers.apply(beats)
+    model = wm.BlockModel(buffers, weights)
+
+    # Costs never rise within a block, and a round lists its pairs from the highest cost down, so no
+    # pair is dropped. A block ends after three rounds or when no round below its best turns up.
+    rounds = []
+    blocks = [None, None]
+    for number in range(60):
+        ctx = number % 2
+        state = blocks[ctx]
+        for attempt in range(1000):
+            new_block = state is None or state["rounds"] >= 3 or attempt >= 200
+            if new_block:
+                block = (rng.randrange(2), rng.randrange(4), rng.randrange(4))
+                offset = tuple(rng.randint(-4, 4) for _ in range(4))
+                trial = {"block": block, "offset": offset, "rounds": 0, "best": wm.COST_NONE}
+            else:
+                trial = dict(state)
+            scale = 3 - trial["rounds"]
+            center = shifted(Scene.truth(trial["block"]), tuple(d * scale // 3 for d in trial["offset"]))
+            vectors, refs = workload_pattern(rng, center)
+            cands = [wm.Candidate(*v, *r, *trial["block"]) for v, r in zip(vectors, refs)]
+            costs = [model.costs(c)[-1] for c in cands]
+            if max(costs) > trial["best"]:
+                continue
+            order = sorted(range(4), key=lambda i: -costs[i])
+            candidate_round = make_round([vectors[i] for i in order], ctx, int(new_block), number,
+                                         trial["block"], [refs[i] for i in order])
+            # Only neighbouring rounds overlap in time, so a pair of them shows every conflict.
+            check = (rounds[-1] if rounds else []) + candidate_round
+            trial_trace = model.run(check)
+            spacing = trial_trace.pairs[-4].accept - trial_trace.pairs[0].accept
+            if sum(trial_trace.refusals) or spacing != 32 * (len(check) // 4 - 1):
+                continue
+            trial["rounds"] += 1
+            trial["best"] = min(costs)
+            blocks[ctx] = trial
+            rounds.append(candidate_round)
+            break
+        else:
+            sys.exit(f"workload: no conflict-free round found for round {number}")
+
+    stream = [entry for rnd in rounds for entry in rnd]
+    trace, _ = write_candidate_case("workload", beats, weights, stream)
+    assert sum(trace.refusals) == 0 and all(rnd.completed == 4 for rnd in trace.rounds)
+
+    accepts = trace.accept_times()
+    start, end = accepts[4 * 10], accepts[4 * 50]
+    pairs = sum(start <= a < end for a in accepts)
+    latency = max(rnd.present - pair.accept for rnd in trace.rounds for pair in rnd.pairs)
+    blocks_started = sum(rnd[0][1].first_block for rnd in rounds)
+    print(f"workload: expected FIGURE pairs_per_32_cycles {32 * pairs / (end - start):.3f} "
+          f"(rounds 10 to 49), FIGURE latency_cycles {latency}, FIGURE engines {wm.ENGINES}, "
+          f"{blocks_started} first_block rounds")
+
+
+# Conflicts: same-word sharing without refusals, and a real bank conflict
+
+def conflicts_case():
+    rng = random.Random(0x57504502)
+    scene = Scene(rng)
+    weights = wm.Weights()
+    beats = wm.fill_beats(scene.windows, scene.ctus)
+    buffers = wm.Buffers()
+    buffers.apply(beats)
+    model = wm.BlockModel(buffers, weights)
+
+    # Four engines one position apart on the same CTU words
+    block = (0, 1, 2)
+    x0, y0, x1, y1 = Scene.truth(block)
+    same_block = [(x0 + i, y0, x1 - i, y1) for i in range(4)]
+    first = make_round(same_block, 0, 1, 0x31, block)
+    assert sum(model.run(first).refusals) == 0
+
+    # Mirrored round around (88,56)
+    mirrored = [(87, 56, 89, 56), (89, 56, 87, 56), (88, 55, 88, 57), (88, 57, 88, 55)]
+    second = make_round(mirrored, 1, 1, 0x32, (1, 0, 0), gaps=[64, 0, 0, 0])
+    assert sum(model.run(second).refusals) == 0
+
+    # Engines on rows four or eight apart in the same window columns meet in one bank at different
+    # addresses. A refused engine then falls in step with the next one and shares its CTU read.
+    found = None
+    for _ in range(4000):
+        x0, y0 = rng.randrange(20, 150), rng.randrange(0, 80)
+        x1, y1 = rng.randrange(20, 150), rng.randrange(0, 80)
+        rows0 = [0] + [rng.choice((0, 4, 8)) for _ in range(3)]
+        rows1 = [0] + [rng.choice((0, 4, 8)) for _ in range(3)]
+        vectors = [(x0, y0 + a, x1, y1 + b) for a, b in zip(rows0, rows1)]
+        trial = model.run(make_round(vectors, 0, 1, 0x33, (0, 3, 3)))
+        ctu_shared = [cycle for cycle, macro in trial.shared_reads if macro[0] == "CTU"]
+        if sum(trial.refusals) >= 4 and ctu_shared:
+            found = vectors
+            break
+    assert found, "no conflicting round found"
+    third = make_round(found, 0, 1, 0x33, (0, 3, 3), gaps=[64, 0, 0, 0])
+
+    trace, _ = write_candidate_case("conflicts", beats, weights, first + second + third)
+    for rnd in trace.rounds:
+        print(f"conflicts: round tag {rnd.last.cand.tag:#04x} refused cycles per pair "
+              f"{[pair.refusals for pair in rnd.pairs]}, latency {rnd.present - rnd.pairs[0].accept}")
+
+
+# Order: out-of-order finishing and a tie that no arbitration order changes
+
+def rotating(offset):
+    order = [(offset + i) % wm.ENGINES for i in range(wm.ENGINES)]
+    return lambda cycle: order
+
+
+def per_cycle_rotation(cycle):
+    return [(cycle + i) % wm.ENGINES for i in range(wm.ENGINES)]
+
+
+def order_case():
+    rng = random.Random(0x57504503)
+    scene = Scene(rng)
+    weights = wm.Weights()
+
+    # Rows 80 and below of both windows are flat, so every pair that stays inside them costs the same.
+    # The tie round starts its first pair four rows higher, where it costs more and, reading the same
+    # banks at other addresses, delays the tied pairs behind it.
+    flat = (400, 600)
+    windows = [[row[:] if y < 80 else [flat[lst]] * wm.WINDOW_WIDTH for y, row in enumerate(window)]
+               for lst, window in enumerate(scene.windows)]
+    ctus = [ctu[:] for ctu in scene.ctus]
+    tie_block = (1, 0, 0)
+    for y in range(16):
+        ctus[1][y][0:16] = [500 + rng.randint(-40, 40) for _ in range(16)]
+    beats = wm.fill_beats(windows, ctus)
+    buffers = wm.Buffers()
+    buffers.apply(beats)
+    model = wm.BlockModel(buffers, weights)
+
+    review = [(75, 34, 157, 47), (75, 34, 156, 49), (76, 31, 154, 49), (73, 35, 155, 51)]
+    first = make_round(review, 0, 1, 0x41, (0, 3, 0))
+
+    found = None
+    for _ in range(20000):
+        x = rng.randrange(3, 174)
+        vectors = [(x + rng.randint(-3, 3), 76, rng.randrange(177), 80 + rng.randrange(20))]
+        vectors += [(x + rng.randint(-3, 3), 80 + rng.randrange(8), rng.randrange(177), 80 + rng.randrange(20))
+                    for _ in range(3)]
+        stream = make_round(vectors, 1, 1, 0x42, tie_block)
+        fixed = model.run(stream)
+        pairs = fixed.pairs
+        tied = [p for p in pairs if p.cost == min(q.cost for q in pairs)]
+        if pairs[0].cost == tied[0].cost or len(tied) < 2:
+            continue
+        # The earliest tied pair must finish after a later one under fixed priority.
+        if not any(p.finished is not None and p.finished < tied[0].finished for p in tied[1:]):
+            continue
+        outcomes = set()
+        finish_orders = set()
+        for priority in [rotating(k) for k in range(wm.ENGINES)] + [per_cycle_rotation]:
+            other = wm.BlockModel(buffers, weights, priority=priority).run(stream)
+            rnd = other.rounds[0]
+            outcomes.add((rnd.best[0], rnd.best[1]))
+            finish_orders.add(tuple(sorted(range(4), key=lambda i: (other.pairs[i].ended, i))))
+        assert len(outcomes) == 1
+        if len(finish_orders) > 1:
+            found = vectors
+            break
+    assert found, "no tie round found"
+    second = make_round(found, 1, 1, 0x42, tie_block, gaps=[64, 0, 0, 0])
+
+    trace, _ = write_candidate_case("order", beats, weights, first + second)
+    for rnd in trace.rounds:
+        ends = [pair.ended - rnd.pairs[0].accept for pair in rnd.pairs]
+        print(f"order: round tag {rnd.last.cand.tag:#04x} costs {[p.cost for p in rnd.pairs]} "
+              f"end cycles {ends}, best candidate {rnd.best[2].index}, refused {[p.refusals for p in rnd.pairs]}")
+
+
+# Contexts: two contexts, early drops, first_block, rounds of one to four
+
+def contexts_case():
+    rng = random.Random(0x57504504)
+    scene = Scene(rng)
+    weights = wm.Weights()
+    beats = wm.fill_beats(scene.windows, scene.ctus)
+    buffers = wm.Buffers()
+    buffers.apply(beats)
+    model = wm.BlockModel(buffers, weights)
+
+    block_a = (0, 2, 2)
+    block_b = (1, 0, 1)
+    truth = {block_a: Scene.truth(block_a), block_b: Scene.truth(block_b)}
+
+    def costs(vector, block):
+        return model.costs(wm.Candidate(*vector, 0, 0, *block))
+
+    def drop_position(running, threshold):
+        return next((p for p, c in enumerate(running) if c > threshold), None)
+
+    def near(block, spread):
+        return lambda best: shifted(truth[block], tuple(rng.randint(-spread, spread) for _ in range(4)))
+
+    def dropping(block, positions, spread=None):
+        def make(best):
+            for _ in range(5000):
+                if spread:
+                    vector = near(block, rng.randint(1, spread))(best)
+                else:
+                    vector = (rng.randrange(177), rng.randrange(113), rng.randrange(177), rng.randrange(113))
+                if drop_position(costs(vector, block), best) in positions:
+                    return vector
+            sys.exit(f"contexts: no pair drops at {positions}")
+        return make
+
+    def worse_than(block, margin):
+        def make(best):
+            while True:
+                vector = near(block, 4)(best)
+                if costs(vector, block)[-1] > best + margin:
+                    return vector
+        return make
+
+    stream = []
+    best = [wm.COST_NONE, wm.COST_NONE]
+    best_vector = [None, None]
+    clean = set()
+
+    # Each round is drawn until every pair of a clean round starts three cycles after its acceptance
+    # and meets no refused read. Rounds with gaps, or with far-off vectors that drop early, may meet
+    # refusals, which the timing file then includes.
+    def add(ctx, first_block, block, makers, gaps=None, refusals=False, refs=None):
+        tag = len(stream)
+        refusals = refusals or bool(gaps)
+        for _ in range(2000):
+            vectors = [make(best[ctx]) for make in makers]
+            trial = stream + make_round(vectors, ctx, first_block, tag, block, refs=refs, gaps=gaps)
+            trace = model.run(trial)
+            if all(pair.refusals == 0 and pair.grants[0] == pair.accept + wm.GRANT_AFTER_ACCEPT
+                   for pair in trace.pairs if pair.index in clean or (pair.index >= tag and not refusals)):
+                if not refusals:
+                    clean.update(range(tag, len(trial)))
+                stream[:] = trial
+                latest = next(r for r in reversed(trace.rounds) if r.ctx == ctx)
+                best[ctx] = latest.best[0]
+                cand = latest.best[2].cand
+                best_vector[ctx] = (cand.x0, cand.y0, cand.x1, cand.y1)
+                return
+        sys.exit(f"contexts: no round without refusals at tag {tag}")
+
+    # Both contexts open a block
+    add(0, 1, block_a, [near(block_a, 0)] + [near(block_a, 1)] * 3)
+    add(1, 1, block_b, [near(block_b, 1)] * 4)
+
+    # Drops at staggered positions free the engines one at a time
+    add(0, 0, block_a, [dropping(block_a, range(p, p + 3), 8 if p > 3 else None) for p in (1, 5, 10)],
+        refusals=True)
+    add(1, 0, block_b, [dropping(block_b, (1, 2, 3)), near(block_b, 1)])
+
+    # Same context back to back waits for its previous result
+    add(1, 0, block_b, [dropping(block_b, range(20, 25), 3)])
+
+    # A later pair with the best cost does not replace the best. All weight entries are equal here,
+    # so only the reference fields tell the two apart.
+    add(0, 0, block_a, [lambda best: best_vector[0]], refusals=True, refs=[(2, 3)])
+
+    # Drops at positions 0, 4, 9 and 14, then a new block on the other context right behind
+    add(1, 0, block_b, [dropping(block_b, range(p, p + 2), 8 if p > 3 else None) for p in (0, 4, 9, 14)],
+        refusals=True)
+    add(0, 1, block_a, [near(block_a, 1)] * 4)
+
+    # A new block with pairs worse than the old best completes them
+    add(0, 1, block_a, [worse_than(block_a, 2000)] * 2)
+
+    # Gaps inside rounds, rounds of one to four
+    add(1, 1, block_b, [near(block_b, 1)] * 3, gaps=[40, 5, 0])
+    add(0, 0, block_a, [near(block_a, 3)] * 2, gaps=[0, 7])
+    add(1, 0, block_b, [near(block_b, 2)], gaps=[11])
+    add(0, 0, block_a, [near(block_a, 1)] * 4, gaps=[0, 0, 2, 0])
+    add(1, 1, block_b, [near(block_b, 2)] * 4)
+    add(0, 1, block_a, [near(block_a, 6)] * 2)
+    add(1, 0, block_b, [near(block_b, 1)] * 3)
+
+    trace, _ = write_candidate_case("contexts", beats, weights, stream)
+    base = trace.pairs[0].accept
+    for rnd in trace.rounds:
+        states = ["done" if p.finished is not None else f"drop@{p.drop_position}" for p in rnd.pairs]
+        print(f"contexts: ctx {rnd.ctx} tag {rnd.last.cand.tag:2d} size {rnd.size} first_block {rnd.first_block} "
+              f"accept {[p.accept - base for p in rnd.pairs]} present {rnd.present - base} "
+              f"latency {[rnd.present - p.accept for p in rnd.pairs]} {states} "
+              f"completed {rnd.completed} range {rnd.completed_range()}")
+
+
+# Weights: one case per LOG2_DENOM value
+
+def weights_cases():
+    for denom in range(8):
+        rng = random.Random(0x57504600 + denom)
+        windows = [[[rng.randrange(1024) for _ in range(wm.WINDOW_WIDTH)] for _ in range(wm.WINDOW_HEIGHT)]
+                   for _ in range(2)]
+        ctus = [[[rng.randrange(1024) for _ in range(wm.CTU_SIZE)] for _ in range(wm.CTU_SIZE)] for _ in range(2)]
+        weights = wm.Weights([-(1 << denom) // 4, 127, -128, rng.randint(-128, 127)],
+                             [5, 127, -128, rng.randint(-128, 127)], denom)
+
+        stream = []
+        for index, (ref0, ref1) in enumerate((a, b) for a in range(4) for b in range(4)):
+            vector = (rng.randrange(0, 48), rng.randrange(0, 24), rng.randrange(0, 48), rng.randrange(0, 24))
+            block = (rng.randrange(2), rng.randrange(4), rng.randrange(4))
+            stream += make_round([vector], index % 2, 1, index, block, refs=[(ref0, ref1)])
+        for number in range(2):
+            vectors = [(rng.randrange(0, 48), rng.randrange(0, 24), rng.randrange(0, 48), rng.randrange(0, 24))
+                       for _ in range(4)]
+            refs = [(rng.randrange(4), rng.randrange(4)) for _ in range(4)]
+            stream += make_round(vectors, 0, 1 - number, 16 + number, (0, number, 1), refs=refs)
+
+        words = set()
+        for _, cand in stream:
+            words |= wm.pair_words(cand)
+        beats = wm.fill_beats(windows, ctus, words)
+        trace, buffers = write_candidate_case(f"weights_d{denom}", beats, weights, stream)
+        low = high = 0
+        for _, cand in stream:
+            clipped = wm.clip_counts(buffers, cand, weights)
+            low += clipped[0]
+            high += clipped[1]
+        assert low and high, "weights case clips at one end only"
+        print(f"weights_d{denom}: w {[weights.weight(i) for i in range(4)]} o {[weights.offset(i) for i in range(4)]} "
+              f"clipped at 0: {low}, at 1023: {high}")
+
+
+# Statistics and solver
+
+def write_stats_case(name, geometry, pictures, slots, setup, solve_writes, expected_regs):
+    folder = new_case(name)
+    write_hex(folder, "ahb.hex", 11, register_entries(geometry.register_writes() + setup))
+    write_hex(folder, "picreg.hex", 11, register_entries([(ADDR_STATS_SLOT, slot) for slot in slots]))
+    beats = [(sof << 80) | data for picture in pictures for sof, data in ws.pic_beats(picture)]
+    write_hex(folder, "pic.hex", 21, beats)
+    words = []
+    for picture, slot in zip(pictures, slots):
+        stats = ws.picture_stats(picture, geometry)
+        words += [(macro << 76) | (addr << 64) | word for macro, addr, word in ws.stats_words(slot, stats)]
+    write_hex(folder, "stats.hex", 20, words)
+    if solve_writes:
+        write_hex(folder, "solve.hex", 11, register_entries(solve_writes))
+    write_hex(folder, "regs.hex", 11, register_entries(expected_regs))
+
+
+def stats_small_case():
+    rng = random.Random(0x57504701)
+    geometry = ws.Geometry(60, 272, 2, 16)
+    assert geometry.all_regions_covered()
+    picture = texture(rng, 480, 272, base=0, coarse=760, fine=260, noise=8)
+    for x in range(480):
+        picture[0][x] = (x * 1024) // 480
+    slot = 2
+    stats = ws.picture_stats(picture, geometry)
+    assert all(stats.histogram), "a histogram bin is empty"
+    regs = geometry.register_writes() + [(ADDR_STATS_SLOT, slot), (ADDR_STATUS, 0x8)]
+    write_stats_case("stats_small", geometry, [picture], [slot], [], [], regs)
+    print(f"stats_small: 480x272 into slot {slot}, {ws.REGIONS} regions, histogram {stats.histogram[:4]}...")
+
+
+def stats_mid_case():
+    rng = random.Random(0x57504702)
+    geometry = ws.Geometry(89, 400, 3, 24)
+    assert geometry.all_regions_covered()
+    width, height = 8 * geometry.pic_w, geometry.pic_h
+    reference = texture(rng, width, height, base=20, coarse=800, fine=200, noise=12)
+
+    # Fade to 13/16 plus 40, with a bright and a dark object that the ratio filter must drop
+    current = [[clip((13 * s + 8) // 16 + 40 + rng.randint(-3, 3)) for s in line] for line in reference]
+    for y in range(48, 120):
+        for x in range(100, 190):
+            current[y][x] = clip(960 + rng.randint(-40, 40))
+    for y in range(250, 330):
+        for x in range(500, 620):
+            current[y][x] = clip(30 + rng.randint(-20, 20))
+
+    stats = {0: ws.picture_stats(reference, geometry), 1: ws.picture_stats(current, geometry)}
+    current_slot = 1
+    slot_mask = 0b0011
+    ratio_lo, ratio_hi = 0x2E, 0x56
+    preset_deltas = [0, 11, -7, 3]
+    preset_offsets = [0, -4, 9, -100]
+    deltas, offsets, denom, dmax, error, solved = ws.solve(
+        stats, current_slot, slot_mask, geometry, ratio_lo, ratio_hi, preset_deltas, preset_offsets, 0)
+    assert not error and deltas[0] != 0 and solved[0]["w"] != 1 << denom
+
+    kept = sum(ratio_lo <= ws.ratio_key(stats[1].sums[k], stats[0].sums[k]) <= ratio_hi for k in range(ws.REGIONS))
+    setup = [(0x120 + 4 * k, (preset_deltas[k] & 0xFF) | ((preset_offsets[k] & 0xFF) << 8)) for k in range(1, 4)]
+    solve_writes = [(ADDR_RATIO, ratio_lo | (ratio_hi << 8)), (ADDR_SOLVE, slot_mask)]
+    regs = geometry.register_writes() + [
+        (ADDR_STATS_SLOT, current_slot),
+        (ADDR_RATIO, ratio_lo | (ratio_hi << 8)),
+        (ADDR_STATUS, 0x8 | (int(error) << 2)),
+        (ADDR_SOLVE, 0),
+        (ADDR_DENOM, denom),
+        (ADDR_DMAX, dmax),
+    ] + [(0x120 + 4 * k, (deltas[k] & 0xFF) | ((offsets[k] & 0xFF) << 8)) for k in range(4)]
+    write_stats_case("stats_mid", geometry, [reference, current], [0, current_slot], setup, solve_writes, regs)
+    moments = solved[0]
+    print(f"stats_mid: 712x400 into slots 0 and 1, {kept} of {ws.REGIONS} regions kept, "
+          f"q {moments['q']} r {moments['r']} Dmax {moments['dmax']}, LOG2_DENOM {denom}, "
+          f"WEIGHT_0 delta {deltas[0]} offset {offsets[0]} (w {moments['w']})")
+
+
+def main():
+    CASES.mkdir(parents=True, exist_ok=True)
+    workload_case()
+    conflicts_case()
+    order_case()
+    contexts_case()
+    weights_cases()
+    stats_small_case()
+    stats_mid_case()
+    total = sum(path.stat().st_size for path in CASES.rglob("*.hex"))
+    print(f"case files: {total / 1e6:.2f} MB")
+
+
+if __name__ == "__main__":
+    main()
