@@ -1,0 +1,50 @@
+# Flow settings of the wpe level, by stage
+
+export DESIGN_NAME := wpe
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+
+# Kit views
+# Slow corner (SS, 0.63 V, 100 C). LVT is listed first, so it sets the units and gives ties and fill.
+VT_FLAVOURS := LVT SLVT
+vt_libs = $(LIB_DIR)/asap7sc7p5t_AO_$(1)_SS_nldm_211120.lib.gz \
+          $(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_SS_nldm_220122.lib.gz \
+          $(LIB_DIR)/asap7sc7p5t_OA_$(1)_SS_nldm_211120.lib.gz \
+          $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_SS_nldm_211120.lib.gz \
+          $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_SS_nldm_220123.lib
+MACRO_NAMES := fakeram_256x128 fakeram_256x64 fakeram7_64x256
+export SLOW_LIB_FILES := $(foreach vt,$(VT_FLAVOURS),$(call vt_libs,$(vt))) \
+                         $(foreach macro,$(MACRO_NAMES),$(LIB_DIR)/$(macro).lib)
+export TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export SC_LEF := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                 $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+export ADDITIONAL_LEFS := $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
+
+# Synthesis
+# Flops stay plain DFFHQN, which the scan flop SDFH replaces one for one: DFFHQx4 (Q output), the
+# asynchronous-reset flop, latches and the scan cells themselves are barred. The rest is the platform's list.
+export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* SDF* DHL* DLL*
+SYNTH_UNITS := wpe_dispatch wpe_xbar wpe_winbuf wpe_engine wpe_stats wpe_solver wpe_ahb_slave \
+               wpe_reg_crossing* wpe_regs
+
+# Floorplan
+export CORE_UTILIZATION := 55
+export OUTLINE_ASPECT_RATIO := 1.5
+export CORE_MARGIN := 2.16
+export PLACE_SITE := asap7sc7p5t
+export MACRO_ROWS_HALO_X := 2
+export MACRO_ROWS_HALO_Y := 2
+export TAP_CELL_NAME := TAPCELL_ASAP7_75t_L
+export TAPCELL_DISTANCE := 25
+export IO_PLACER_H := M4
+export IO_PLACER_V := M5
+export KEEPOUT_SIZE := 25
+
+# Routing layers
+export MIN_ROUTING_LAYER := M2
+export MAX_ROUTING_LAYER := M7
+
+# Placement
+export PLACE_DENSITY := 0.60
+export TNS_END_PERCENT := 100
+export SETUP_SLACK_MARGIN := 0

@@ -1,0 +1,22 @@
+# Picture of a stage's layout from its DEF
+
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
+    read_lef $lef
+}
+read_def $::env(IMAGE_DEF)
+
+gui::set_display_controls "*" visible false
+gui::set_display_controls "Layers/*" visible true
+gui::set_display_controls "Instances/*" visible true
+gui::set_display_controls "Blockages/*" visible true
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
+gui::set_display_controls "Layers/M7" visible false
+gui::set_display_controls "Layers/M8" visible false
+gui::set_display_controls "Layers/M9" visible false
+# The whole-view default fails offscreen, so the die is named as the area.
+set die [[ord::get_db_block] getDieArea]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {expr {double($value) / $dbu}}]
+save_image -area $area -width 1600 $::env(IMAGE_FILE)
