@@ -1,0 +1,25 @@
+// Simulation model of the fakeram_256x128 macro (pins as in its LEF)
+module fakeram_256x128 (
+  output reg [127:0] rd_out,
+  input      [7:0]   addr_in,
+  input              we_in,
+  input      [127:0] wd_in,
+  input              clk,
+  input              ce_in
+);
+
+  reg [127:0] mem [0:255];
+
+  // A write returns the old word. Without ce_in the output is unknown, as in
+  // the kit's own models, so logic that samples it after an idle cycle shows X.
+  always @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= mem[addr_in];
+      if (we_in)
+        mem[addr_in] <= wd_in;
+    end else begin
+      rd_out <= 128'bx;
+    end
+  end
+
+endmodule
