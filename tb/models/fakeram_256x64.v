@@ -1,0 +1,25 @@
+// Simulation model of the fakeram_256x64 macro (pins as in its LEF)
+module fakeram_256x64 (
+  output reg [63:0] rd_out,
+  input      [7:0]  addr_in,
+  input             we_in,
+  input      [63:0] wd_in,
+  input             clk,
+  input             ce_in
+);
+
+  reg [63:0] mem [0:255];
+
+  // A write replaces the word and returns the old one. Without ce_in the
+  // output is unknown, as in the kit's own models.
+  always @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= mem[addr_in];
+      if (we_in)
+        mem[addr_in] <= wd_in;
+    end else begin
+      rd_out <= 64'bx;
+    end
+  end
+
+endmodule
