@@ -8,9 +8,13 @@ arithmetic and small models of the grant rules, and ran no design flow. The plan
 requirement eased. Findings of the first review are numbered R1 to R9 and those of the second S1 to S4. A finding
 is serious when it misses a requirement or gives a wrong result, and minor when it only eats margin.
 
+The last column gives what has run so far. The testbench runs come from the sign-off command's design and bench
+stages on the RTL, and the layout figures from the first full flow run (run 01, through placement, at SS with ideal
+clocks).
+
 .. list-table::
    :header-rows: 1
-   :widths: 5 33 7 27 19 9
+   :widths: 5 27 7 25 16 20
 
    * - ID
      - Failing case
@@ -23,10 +27,11 @@ is serious when it misses a requirement or gives a wrong result, and minor when 
        lands in 42, not 43. A lone candidate then took 45 cycles, a round of four back-to-back candidates exactly
        48 and a round of five 49, and the spare stages the table showed did not exist.
      - serious
-     - Table recounted: 44 cycles from a round's last candidate, ``43 + ENGINES`` from its first. The bound is
-       held for every candidate of such a round.
-     - bench run workload (latency figure against 48), placed timing record of the pipeline
-     - not yet run
+     - Table recounted. Counted as the testbench sees it, a lone candidate takes 45 cycles and the first
+       candidate of a back-to-back round ``44 + ENGINES``, so four engines meet the bound with no stage to spare
+       and five engines are ruled out.
+     - bench run workload (latency figure against 48), placed timing of the pipeline
+     - workload passes with latency 48. Run 01 meets setup, worst slack +36.7 ps
    * - R2
      - A bit-serial best-pair select cannot fit one cycle. Eighteen dependent bit steps of 18-bit costs take 580
        to 720 ps at the slow corner against about 540 ps usable.
@@ -34,7 +39,7 @@ is serious when it misses a requirement or gives a wrong result, and minor when 
      - The select is a parallel compare of the finishing costs with the context's best. The bit-serial search
        moved to the solver's outlier filter, where time is plentiful.
      - placed timing of the select path at SS, bench runs order and contexts
-     - not yet run
+     - order and contexts pass. Run 01 meets setup on every path, the select included
    * - R3
      - Reads of the same word counted as conflicts. Engines accepted back to back want the same CTU word one cycle
        apart. The round ((87,56),(89,56)), ((89,56),(87,56)), ((88,55),(88,57)), ((88,57),(88,55)) refused
@@ -43,18 +48,23 @@ is serious when it misses a requirement or gives a wrong result, and minor when 
      - serious
      - A conflict is the same macro at a different address. Reads of one word are shared, for window banks and
        CTU macros alike. Each engine reads its CTU word once per block row, and the walk is row by row.
-     - bench run conflicts (these vectors and a round one position apart, no refused cycle), bench run workload
-     - not yet run
+     - bench run conflicts (these vectors and a round one position apart, no refused cycle, and a round with
+       real bank conflicts), bench run workload
+     - conflicts and workload pass. The sharing side is covered. The refusal side is not: in the conflicts case
+       the conflicting round's later pairs are dropped once the threshold updates, so its refusals show neither
+       in the results nor in the timing, and that case could not fail on a wrong refusal
    * - R4
      - Pairs of a round can finish out of order. The round ((75,34),(157,47)), ((75,34),(156,49)),
        ((76,31),(154,49)), ((73,35),(155,51)) on block (3,0) finished in cycles 31, 32, 36 and 34, so a result
        timed from the last candidate missed a pair. Ties settled by finishing order also differed between fixed
        and rotating priority.
      - serious
-     - Each context counts its pairs in flight and issues the result when the count reaches zero after the last
-       candidate. Each candidate gets a sequence number, and the select ranks by cost and then sequence.
+     - Each context issues the result once its last candidate is dispatched and no engine holds one of its
+       pairs. Each candidate carries its order in the round, and the select ranks by cost and then by order, a
+       best from an earlier round winning ties.
      - bench run order (these vectors and a tie round), the same tie round under rotating priority
-     - not yet run
+     - order passes. The tie round under rotating priority is checked in the reference model only, until the
+       ECO exists in RTL
    * - R5
      - The cost-margin ECO overflowed the threshold. A first-of-block best of 262,143 plus 16 wraps to 15 in 18
        bits, so every pair of the block's first round is dropped after position 0. A best of 260,000 plus 4,080
@@ -63,16 +73,17 @@ is serious when it misses a requirement or gives a wrong result, and minor when 
      - The ECO loads the threshold with best plus margin saturated at 262,143. The base threshold register keeps
        its width.
      - ECO bench tests with margin 255 on a first-of-block round and on a best near the top of the range
-     - not yet run
+     - not yet run, written with the ECO
    * - R6
      - The floorplan sketch was too wide. The window rows and their channel took 248 of 260 um of height, so the
        CTU and statistics blocks had to sit beside the rows, and with 20 um pin channels the widths added to about
        402 um against 390.
      - serious
-     - Pin channels sized from track demand at 14 um. The width table now sums to about 375 um of a core about
-       387 um wide.
+     - Pin channels sized from track demand at 14 um. The blocks now take 358.4 um of the core width and leave
+       the rest to the west strip.
      - first floorplan run record with the macro picture, floorplan check script
-     - not yet run
+     - run 01: core 390.96 x 259.20 um at 55.45 %, west strip 32.5 um, central channel 71.2 um. Channel track
+       demand waits for routing
    * - R7
      - The south output budget was timed from the clock port, so a tree latency of about 275 ps left
        ``pic_ready`` and ``win_ready`` about 90 ps short. This does not hold, because budgets count from the mean
@@ -86,10 +97,10 @@ is serious when it misses a requirement or gives a wrong result, and minor when 
      - The weighting multiply is near the period. A fully added 10 x 9 product was estimated at about 710 ps with
        LVT and OCV against 653 ps, and about 590 ps with SLVT.
      - minor
-     - The multiply stage gets SLVT first, within the 32 % share. The spare pipeline stage at four engines is the
-       reserve.
-     - placed timing at SS of the trial netlist, Vt share check
-     - not yet run
+     - The multiply is a Booth-coded carry-save stage that leaves the final add to the next stage, and it gets
+       SLVT first, within the 32 % share. No spare pipeline stage is left as a reserve (R1).
+     - placed timing at SS, Vt share check
+     - run 01 meets setup, worst slack +36.7 ps, with 16.7 % SLVT
    * - R9
      - A round could wait behind the other context. With engines freed one at a time by drops, a round's first
        candidate started in cycle 51 and the other three in 65 to 67, so the first candidate saw its result 61
@@ -98,34 +109,36 @@ is serious when it misses a requirement or gives a wrong result, and minor when 
      - A round holds at most ``ENGINES`` candidates, its first candidate carries the round size, and it is
        accepted only when the whole round can start without waiting. S1 later refined the rule.
      - bench run contexts (two contexts, early drops, latency of every candidate)
-     - not yet run
+     - contexts passes, every back-to-back round within 48 cycles
    * - S1
      - Requiring all of a round's engines to be free at once costs throughput. Round A is accepted in cycles 0 to 3
        and its engines come free in 32 to 35, so round B waits until 35. That gives four pairs per 35 cycles, 0.91
        of the requirement. Smaller rounds and a single context do worse.
      - serious
-     - A round's first candidate is accepted when, for every ``k``, at least ``k + 1`` engines are free within
-       ``k`` cycles. Round B is then accepted in cycles 32 to 35.
+     - Fixed. A round's first candidate is accepted when, for every ``k``, at least ``k + 1`` engines are free
+       within ``k`` cycles. Round B is then accepted in cycles 32 to 35.
      - bench run workload (pairs per 32 cycles at least ``ENGINES``)
-     - not yet run
+     - workload passes with 4.000 pairs per 32 cycles
    * - S2
      - A context could take a new round before its previous result. Block A's round of two in context 0 is
        accepted in cycles 0 and 1, and block B's first round in context 0 from cycle 2. B's first-of-block flag
        resets the best while A runs, A's costs compete as B's, one result is issued for two rounds, and the
        estimator waits for the other one forever.
      - serious
-     - A round's first candidate is not accepted until the previous result of its context has entered the result
-       queue. The interface specification states the rule.
+     - Fixed. A round's first candidate is not accepted until the previous result of its context has entered the
+       result queue. The interface specification states the rule.
      - bench run contexts (a round offered while its context has a result pending)
-     - not yet run
+     - contexts passes
    * - S3
      - Candidates of two contexts interleaved on the one link could deadlock it. In the stream A1 (round of four),
        B1 (round of two), A2, B2, A3, A4, A1 reserves the other engines, B1 finds none, and A2 to A4 are stuck
        behind it. Without reservation A3 waits about 30 cycles behind the other context.
      - serious
-     - The candidates of a round are sent contiguously, and contexts interleave only between rounds.
-     - assertion on the candidate port in every bench run, bench run contexts
-     - not yet run
+     - Handled by the link rule. The candidates of a round are sent contiguously, and contexts interleave only
+       between rounds.
+     - the testbench's candidate-port monitor in every bench run, the dispatch's assertion that a round's last
+       flag comes with its round size, bench run contexts
+     - no assertion fired in the 12 runs
    * - S4
      - An asynchronously asserted reset fed synchronous-reset logic. If ``hresetn`` falls just before the edge
        that launches a register write, some address and data flops clear and the request flop does not. The core
@@ -133,11 +146,12 @@ is serious when it misses a requirement or gives a wrong result, and minor when 
        ``cand_ready`` or ``res_valid`` metastable at a running neighbour. RTL simulation and the crossing's maximum
        delay constraints do not show it.
      - serious
-     - Both edges of each reset are synchronised before the reset reaches any logic. The crossing's held address
-       and data flops have no reset and stay stable until the handshake ends.
+     - Fixed. Both edges of each reset pass a three-flop synchroniser before the reset reaches any logic, with
+       the port handshake flops one edge ahead of the logic behind them. The crossing's held address and data
+       flops have no reset and stay stable until the handshake ends.
      - bench runs reset_core, reset_ahb and reset_both (reset start swept over every ``hclk`` cycle of one
        transfer), sign-off timing of the reset paths
-     - not yet run
+     - reset_core, reset_ahb and reset_both pass. Sign-off timing not yet run
 
 The first review also confirmed several points. Every window bank holds exactly 256 words and an
 8-sample run always lies in two different banks, the CTU buffers and the statistics regions fit their macros, the
@@ -147,9 +161,58 @@ across half a row (about 390 ps) and the accumulate loop (about 538 ps) fit the 
 at 100 to 160 instances, and five engines stay under the sign-off limit of about 110,000 cells. IR drop was not
 checked, since the plan then gave no strap widths.
 
-None of the covering tests has run yet. The bench runs named above are being written together with the
-testbench and the reference model's case files. The contexts case must include a round offered while its context
-still has a result pending (S2), and reset_both must sweep the start of a core reset across one register
-transfer (S4). The ECO bench tests for R5 and the tie round under rotating priority for R4 are still to be
-written, and come with the ECO patches. The layout records for R1, R2, R6, R7 and R8 come with the first
-placement and routing runs.
+Testbench runs
+==============
+
+The sign-off command's lock, design and bench stages ran on the RTL with all twelve runs passing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 60 24
+
+   * - Run
+     - What it checks
+     - Result
+   * - workload
+     - 60 rounds of four back-to-back candidates on alternating contexts, no conflict and no drop
+     - BENCH PASS, 4.000 pairs per 32 cycles, latency 48
+   * - conflicts
+     - shared CTU and window reads without refusal, and a round with real bank conflicts
+     - BENCH PASS
+   * - order
+     - pairs finishing out of order, a three-way tie
+     - BENCH PASS
+   * - contexts
+     - two contexts, staggered drops, a context reused back to back, ``first_block`` resets, gaps inside rounds
+     - BENCH PASS
+   * - weights
+     - every ``LOG2_DENOM`` with all pairs of weight entries, clipping at both ends
+     - BENCH PASS
+   * - backpressure
+     - the contexts case with ``res_ready`` stalls, gaps in the window fill and a picture at the same time
+     - BENCH PASS
+   * - stats_small
+     - one 480 x 272 picture, every statistics word read back
+     - BENCH PASS
+   * - stats_mid
+     - two 712 x 400 pictures and a ``SOLVE``, statistics words and solver registers
+     - BENCH PASS
+   * - ahb
+     - register map, reset values, field masks, unmapped addresses, ERROR responses
+     - BENCH PASS
+   * - reset_core
+     - ``rst_n`` in mid-traffic, then every link and a register access in the first cycles after it
+     - BENCH PASS
+   * - reset_ahb
+     - ``hresetn`` at every phase of a register write, with the links running
+     - BENCH PASS
+   * - reset_both
+     - both resets at their minimum lengths, alone and together, and a core reset in every ``hclk`` cycle of a
+       write
+     - BENCH PASS
+
+Still open are the ECO tests for R5 and the rotating-priority run for R4, which come with the ECO patches, a test
+in which a refused read changes a result or its timing (R3), the clock-tree record for R7, and the sign-off
+timing, routing and IR analysis. Several changes made while the RTL was written have not had a review of their own:
+the three-flop reset synchronisers with the early port stage, ``cand_ready`` decided a cycle ahead, and the
+two-pass solver.

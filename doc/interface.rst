@@ -207,9 +207,12 @@ south edge and 4 fF elsewhere.
      - shift only
      - north, west of centre, 0 whenever ``scan_mode`` is 0
 
-Every input with a budget is registered next to its pin, and every ready and valid output comes from a flop.
-``scan_in`` and ``scan_out`` connect to the 16 scan chains, which are stitched in the layout. In RTL ``scan_in``
-is unread and ``scan_out`` is 0.
+Every functional output comes straight from a flop. On the four links every data input is registered at its
+pin. The handshake inputs (``cand_valid``, ``res_ready``, ``pic_valid``, ``win_valid``) and the ``round_size``,
+``last`` and ``ctx`` fields of ``cand_data`` also pass a few gates of the handshake logic on their way to a flop,
+within their budget. The AHB-Lite inputs are decoded in the address phase, as the protocol requires. ``scan_in``
+and ``scan_out`` connect to the 16 scan chains, which are stitched in the layout. In RTL ``scan_in`` is unread and
+``scan_out`` is 0.
 
 
 Links
@@ -287,11 +290,13 @@ come in rounds, and a legal stream obeys these rules:
 * All rounds of a context from one ``first_block`` round up to the next evaluate the same block (``ctu_buf``,
   ``bx``, ``by``). The block does not check this. Each candidate's cost uses its own fields.
 
-``cand_ready`` stays low while a round's first candidate waits for enough engines to come free, for the previous
-result of its context to enter the result queue, or for room in the result queue (the acceptance rule is in the
-*WPE block specification*, Rounds and block contexts). The motion estimator may therefore offer a round before the
-previous result of that context has arrived. It only waits. Since the link keeps its order, a waiting first
-candidate also holds back the candidates behind it.
+``cand_ready`` is decided a cycle ahead. It stays low while a round's first candidate waits for enough engines
+to come free, for the previous result of its context to enter the result queue, or for room in the result queue.
+It is also low for one cycle after every round's last candidate, and a first candidate that arrives while
+``cand_ready`` is low can be taken in the following cycle at the earliest. The exact rule is in the *WPE block
+specification*, Rounds and block contexts, and the testbench predicts every handshake from the reference model.
+The motion estimator may offer a round before the previous result of that context has arrived. It only waits.
+Since the link keeps its order, a waiting first candidate also holds back the candidates behind it.
 
 Result link
 -----------
@@ -343,7 +348,8 @@ reference fields are undefined.
 
 Results of one context leave in the order of their rounds. Results of the two contexts can leave in any order
 relative to each other. ``res_valid`` stays high with ``res_data`` unchanged until the transfer. The result queue
-holds four results, and while it is full a new round is not accepted.
+holds four results. A new round is not accepted while four rounds have results that have not yet left, whether
+they are queued or still being evaluated.
 
 Picture link
 ------------
@@ -352,10 +358,12 @@ Picture link
 ``10i+9 : 10i``. A picture is ``PIC_H`` lines of ``PIC_W`` beats each in raster order, and ``pic_sof = 1`` marks
 its first beat. A beat with ``pic_sof = 1`` always starts a new picture in the slot named by ``STATS_SLOT`` at
 that moment. Beats after a picture's last beat and before the next ``pic_sof``, or after reset before the first
-``pic_sof``, are accepted and their effect on the statistics is undefined.
+``pic_sof``, are accepted and ignored. ``PIC_W``, ``PIC_H``, ``REG_W`` and ``REG_H`` must follow the region rule
+of the *WPE block specification*, Statistics.
 
-``pic_ready`` can drop for a few cycles for internal hazards, for example while a histogram is written. Within a
-picture with ``REG_W >= 2`` the block takes one beat per cycle in steady state.
+Within a picture the block takes one beat per cycle. ``pic_ready`` drops only when a picture's first beat comes
+while the previous picture's histogram is still being written, which ends about 34 cycles after that picture's
+last beat.
 
 Window and CTU link
 -------------------
@@ -391,7 +399,9 @@ carries half of the 16-sample group ``g`` of CTU row ``R``. Half ``h = 0`` holds
 transfers to the same destination, with no transfer of any destination between them. The word is written when the
 ``h = 1`` half arrives.
 
-The block takes one beat per cycle. ``win_ready`` drops only in reset.
+The block takes one beat per cycle. ``win_ready`` drops only in reset. For a beat transferred in cycle ``t``, a
+read of the same word by an engine granted in cycle ``t + 1`` or earlier sees the old word, and one granted in
+``t + 3`` or later sees the new word. Engine reads of the target macro are refused in ``t + 2``.
 
 The motion estimator orders fills and evaluations. A pair reads the windows and its CTU buffer from its first
 position until its last, and its cost is exact only if none of the words it reads is written meanwhile. Writing the
@@ -445,12 +455,13 @@ Register map
      - ``PIC_SIZE``
      - RW
      - 0
-     - [9:0] ``PIC_W``, beats per line (1 to 960). [28:16] ``PIC_H``, lines (1 to 4320)
+     - [9:0] ``PIC_W``, beats per line (59 to 960). [28:16] ``PIC_H``, lines (17 to 4320)
    * - 0x104
      - ``REGION``
      - RW
      - 0
-     - [5:0] ``REG_W``, beats per region column (2 to 32). [24:16] ``REG_H``, lines per region row (1 to 255)
+     - [5:0] ``REG_W``, beats per region column (2 to 32). [24:16] ``REG_H``, lines per region row (1 to 255).
+       Both follow from ``PIC_SIZE`` by the region rule
    * - 0x108
      - ``STATS_SLOT``
      - RW
@@ -501,25 +512,28 @@ Register map
      - ``DMAX``
      - RO
      - 0
-     - [2:0] ``Dmax`` of slot 0, [6:4] slot 1, [10:8] slot 2, [14:12] slot 3
+     - [2:0] ``Dmax`` of slot 0, [6:4] slot 1, [10:8] slot 2, [14:12] slot 3, from the last ``SOLVE``, 0 for a
+       slot it did not solve
 
 ``ID`` and ``HSTAT`` live in the ``hclk`` domain and always answer. ``HSTAT.core_in_reset`` is the core reset
 state seen through a synchroniser. It becomes 1 at most 8 ``hclk`` cycles after ``rst_n`` falls and 0 at most 8
 ``hclk`` cycles after ``rst_n`` rises.
 
 ``STATUS.stats_busy`` is 1 from the first beat of a picture until its histogram is written, and then
-``picture_done`` is set. ``picture_done`` stays set until software writes 1 to bit 3. If a picture finishes in the
-same cycle as that write, the bit stays set. ``solver_busy`` is 1 while the solver runs. ``solve_error`` is set
-when a slot of the mask had no kept region, and is cleared when the next ``SOLVE`` starts. A write to ``SOLVE``
-while ``solver_busy`` is 1 is ignored.
+``picture_done`` is set, about 36 ``clk`` cycles after the picture's last beat. ``picture_done`` stays set until
+software writes 1 to bit 3. If a picture finishes in the same cycle as that write, the bit stays set.
+``solver_busy`` is 1 while the solver runs. ``solve_error`` is set when a slot of the mask had no kept region, and
+is cleared when the next ``SOLVE`` starts. A write to ``SOLVE`` while ``solver_busy`` is 1 is ignored.
 
-The solver writes ``DENOM``, the ``WEIGHT_k`` entries of the slots it solved and the ``DMAX`` fields of those
-slots. Fields of slots it did not solve keep their values. Software programs ``PIC_SIZE`` and ``REGION`` before
-the first picture and changes them, and ``STATS_SLOT``, only while ``stats_busy`` and ``solver_busy`` are 0.
+The solver writes ``DENOM`` and the ``WEIGHT_k`` entries of the slots it solved. Entries of slots it did not solve
+keep their values, and so does ``DENOM`` if it solved none. Software programs ``PIC_SIZE`` and ``REGION`` before the
+first picture and changes them, and ``STATS_SLOT``, only while ``stats_busy`` and ``solver_busy`` are 0.
 
 A write to ``STATS_ADDR`` reads statistics macro ``3 x slot + macro`` at the address given. The word is in
-``STATS_LO`` and ``STATS_HI`` for the next register access. Read-back is defined while ``stats_busy`` and
-``solver_busy`` are both 0. Macro field 3 is illegal and gives an undefined word.
+``STATS_LO`` and ``STATS_HI`` for the next register access, because an access to ``STATS_ADDR``, ``STATS_LO`` or
+``STATS_HI`` waits on the bus until the previous read-back has been answered. Read-back is defined while
+``stats_busy`` and ``solver_busy`` are both 0. A write with macro field 3 starts no read-back, and ``STATS_LO`` and
+``STATS_HI`` keep the previous word.
 
 .. list-table:: Statistics words
    :header-rows: 1
@@ -534,7 +548,7 @@ A write to ``STATS_ADDR`` reads statistics macro ``3 x slot + macro`` at the add
    * - histogram (macro 2, address 0 to 31)
      - ``{7'b0, count[24:0]}``
      - 0
-   * - solver scratch (macro 2, address 32 to 255)
+   * - unused (macro 2, address 32 to 255)
      - undefined
      - undefined
 
@@ -542,10 +556,11 @@ Register crossing
 -----------------
 
 An access to a core register crosses with a four-phase request and acknowledge. The ``hclk`` side captures the
-address, write flag and write data into flops without reset, raises the request, and holds all of them until the
-acknowledge returns. The core side sees the request through a two-flop synchroniser, performs the access, and
-returns the read data in flops without reset together with the acknowledge. After its own reset, each side waits
-for the other side's handshake signal to be low before it counts a new edge.
+address, write flag and write data into flops without reset in the data phase, raises the request three ``hclk``
+cycles later, and holds all of them until the acknowledge returns. The core side sees the request through a
+two-flop synchroniser, copies the held flops, performs the access, and returns the read data in flops without
+reset together with the acknowledge. After its own reset, each side waits for the other side's handshake signal
+to be low before it counts a new edge.
 
 Seen from the bus, core-register accesses are strictly serial. A write that completes with OKAY has already been
 applied in the core, so a following read returns the new value, and a candidate transferred after that OKAY is
@@ -555,10 +570,11 @@ evaluated with the new weights.
 Resets at the ports
 ===================
 
-Both resets are asserted and released through two-flop synchronisers. We count rising edges of a domain's clock
-from the first one at which the synchroniser samples the new reset level (in silicon it may be one edge later).
-Both clocks must run during reset, and each reset must last at least the minimum length given in the *WPE block
-specification*, Resets.
+Both resets are asserted and released through three-flop synchronisers. We count rising edges of a domain's
+clock from the first one at which the synchroniser samples the new reset level (in silicon it may be one edge
+later). Both clocks must run during reset, and each reset must last at least the minimum length given in the *WPE
+block specification*, Resets: ``rst_n`` at least 16 ``clk`` and 4 ``hclk`` cycles, ``hresetn`` at least 4
+``hclk`` and 16 ``clk`` cycles.
 
 .. list-table::
    :header-rows: 1
@@ -567,21 +583,26 @@ specification*, Resets.
    * - Event
      - Behaviour at the ports
    * - ``rst_n`` falls
-     - Transfers at the first two ``clk`` edges with ``rst_n`` low still take place and are lost in the reset. At
-       the third edge and every later one until the core leaves reset, ``cand_ready``, ``pic_ready``,
-       ``win_ready`` and ``res_valid`` are 0, so no link transfer takes place while the core is in reset.
-       ``res_data`` is undefined.
+     - Link transfers can still take place at the first three ``clk`` edges with ``rst_n`` low. Candidates and
+       picture beats taken there are lost, a window or CTU beat may or may not be written, and a result taken
+       there has left the block. ``cand_ready``, ``pic_ready``, ``win_ready`` and ``res_valid`` fall at the third
+       edge, so they are 0 at every edge from the fourth with ``rst_n`` low to the fourth with ``rst_n`` high, and
+       no link transfer takes place while the core is in reset. ``res_data`` is undefined while ``res_valid`` is 0.
    * - ``rst_n`` rises
-     - The core leaves reset at the third ``clk`` edge with ``rst_n`` high. The ready and valid outputs can be 1
-       after that edge, so the first link transfer can take place at the fourth. Contexts and the result queue are
-       empty, and core registers hold their reset values. Window, CTU and statistics memories keep their contents.
+     - The core logic is reset for the last time at the third ``clk`` edge with ``rst_n`` high. The ready and
+       valid outputs can rise after the fourth edge, so the first link transfer can take place at the fifth.
+       Contexts and the result queue are empty, and core registers hold their reset values. Window, CTU and
+       statistics memories keep their contents. Core-register accesses end with ERROR until
+       ``HSTAT.core_in_reset`` reads 0.
    * - ``hresetn`` falls
-     - The slave enters reset at the third ``hclk`` edge with ``hresetn`` low. It then drives
-       ``ahb_hreadyout = 1`` and ``ahb_hresp`` OKAY and ignores address phases. The fabric master shares
-       ``hresetn`` and issues none. An access in progress is abandoned. The core and its links carry on.
+     - The slave still takes address phases at the first two ``hclk`` edges with ``hresetn`` low. From the third
+       edge it is in reset. It drives ``ahb_hreadyout = 1`` and ``ahb_hresp`` OKAY and takes no address phase. The
+       fabric master shares ``hresetn`` and issues none. A core-register access still waiting at the third edge is
+       dropped. The core and its links carry on.
    * - ``hresetn`` rises
-     - The slave leaves reset at the third ``hclk`` edge with ``hresetn`` high and takes an address phase from that
-       edge on. Its first core-register access can wait a few extra cycles while the crossing settles.
+     - The slave is reset for the last time at the second ``hclk`` edge with ``hresetn`` high and takes an address
+       phase from the third edge on. Its first core-register access can wait a few extra cycles while the
+       crossing settles.
 
 During a core reset alone, ``ID`` and ``HSTAT`` answer normally and core-register accesses end with ERROR.
 During an AHB reset alone, the links, the statistics and the solver carry on, and core registers keep their
@@ -603,9 +624,9 @@ Ordering and collisions
      - The lower-index engine is granted and the other repeats the position in the next cycle. Costs and results
        do not change. The result comes later by the refused cycles, and the latency bound no longer applies.
    * - A DMA write meets an engine read of the same macro in one cycle
-     - The write wins and the engine repeats the read a cycle later. If the word is one the pair reads, its cost
-       is undefined, because the port does not show on which side of the write the read falls. A write to another
-       word of the macro only delays the pair.
+     - The write wins and the engine repeats the read a cycle later. A write to another word of the macro only
+       delays the pair. A write to a word that a pair in flight reads makes that pair's cost undefined, because
+       the port does not show which of its reads fall before the write.
    * - A CTU write into the buffer that pairs in flight read
      - Costs of those pairs are undefined. Everything else, including the link protocol and the count of results,
        stays correct. Writes to the other buffer have no effect on them.
@@ -621,11 +642,14 @@ Ordering and collisions
    * - Results of both contexts ready in the same cycle
      - The order between the two contexts is free. Each context's results stay in round order.
    * - A round larger than ``ENGINES``, a ``round_size`` of 0, or a count that does not match ``round_size``
-     - Illegal. The behaviour is undefined, and a round larger than ``ENGINES`` may never be accepted. The
-       testbench asserts against it.
+     - Illegal. The behaviour is undefined. The testbench asserts against it on the candidate port, and the
+       dispatch asserts that every round's last flag comes with its round size.
    * - A round with idle cycles between its candidates
      - Legal. The later candidates are accepted as they arrive. The result is timed from the last candidate, so
        the latency bound does not apply to the round's earlier candidates.
+   * - A round's first candidate right after another round's last candidate
+     - ``cand_ready`` is low for one cycle after every round's last candidate, so the next round starts two
+       cycles after it at the earliest.
    * - A round's first candidate when its context still has a result pending
      - ``cand_ready`` stays low until that result has entered the result queue. Then the round is accepted as
        usual.
@@ -633,8 +657,9 @@ Ordering and collisions
      - Illegal. The behaviour is undefined, and the testbench asserts against it on the candidate port.
    * - A CTU half-word pair interrupted (``h = 0`` not followed directly by the ``h = 1`` half of the same word to
        the same buffer)
-     - Illegal. The CTU words named by the transfers involved are undefined until rewritten. The link and the
-       windows are not affected. The testbench asserts against it.
+     - Illegal. The block does not check the pairing. An ``h = 1`` beat writes its word with the last ``h = 0``
+       half taken for either buffer, so the word it names is undefined until rewritten. An ``h = 0`` beat writes
+       nothing. The link and the windows are not affected. The testbench asserts against it.
    * - ``pic_sof`` in the middle of a picture
      - The unfinished picture is abandoned without a histogram or ``picture_done``, and a new picture starts in
        the slot named by ``STATS_SLOT``. If that is another slot, the abandoned slot holds undefined words until it
@@ -642,8 +667,9 @@ Ordering and collisions
    * - A write to ``WEIGHT_k`` or ``DENOM``, or a solver update, while candidates are in flight
      - Candidates dispatched before the change use the old values and candidates dispatched after it the new
        ones. A candidate dispatched while the solver writes the table can see a mix.
-   * - An AHB write and the solver updating the same register
-     - The order is free, and either value can remain.
+   * - An AHB write and the solver updating the same ``WEIGHT_k`` or ``DENOM``
+     - In the same ``clk`` cycle the solver's value remains. Otherwise the later write remains, and software cannot
+       tell the order, so it should not write the table while ``solver_busy`` is 1.
    * - ``picture_done`` set and cleared in the same cycle
      - The bit stays set.
    * - An AHB access to a core register during a core reset
@@ -652,12 +678,16 @@ Ordering and collisions
      - It ends with OKAY or ERROR. A write has no effect after the reset either way, since the core registers
        return to their reset values. Read data is valid only with OKAY.
    * - A core-register access right after ``rst_n`` rises
-     - ERROR with no effect until ``HSTAT.core_in_reset`` reads 0, then normal.
+     - ERROR with no effect until ``HSTAT.core_in_reset`` reads 0, then normal. The first access after the
+       reset therefore usually ends with ERROR.
    * - A core-register write in flight when ``hresetn`` falls
-     - The write lands exactly once or not at all, and never with mixed address or data. Core registers keep
-       their values.
+     - The write lands exactly once or not at all, and never with mixed address or data. It does not land if
+       the reset reaches the slave before the request has gone out, three ``hclk`` cycles after the data phase.
+       Core registers keep their values.
    * - An access right after ``hresetn`` rises
      - Taken normally from the third ``hclk`` edge with ``hresetn`` high. A core-register access may wait a few
        extra cycles until the crossing has settled, and is never merged with one from before the reset.
+   * - ``STATS_ADDR``, ``STATS_LO`` or ``STATS_HI`` accessed while a read-back is under way
+     - The access waits on the bus until the read-back has been answered, then completes normally.
    * - ``SOLVE`` written while the solver runs
      - Ignored.

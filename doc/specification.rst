@@ -8,9 +8,9 @@ picture. It also refines bi-prediction. For candidate vector pairs on a 16x16 bl
 weighted bi-prediction against the current block and returns the best pair of each block.
 
 The block is one flat ASAP7 level, ``wpe``, with a core clock ``clk`` of 1.485 GHz (673.4 ps) and an AHB-Lite
-clock ``hclk`` of 400 MHz. It holds 36 SRAM macros and about 85,000 standard-cell instances at four evaluation
-engines. Ports, link fields, registers and the outcome of every collision seen at the ports are given in the
-*WPE interface specification*. This document describes how the block works inside.
+clock ``hclk`` of 400 MHz. At four evaluation engines it holds 36 SRAM macros and about 79,000 synthesized cells.
+Ports, link fields, registers and the outcome of every collision seen at the ports are given in the *WPE
+interface specification*. This document describes how the block works inside.
 
 
 Units and data flow
@@ -25,33 +25,36 @@ Units and data flow
      - Contents
    * - dispatch
      - ``u_dispatch``
-     - ``cand_`` and ``res_`` port registers with skid buffers, candidate acceptance, engine assignment, the two
-       block contexts, best-pair select, result queue
+     - ``cand_`` port register and ``cand_ready`` flop, candidate acceptance, engine choice, the two block
+       contexts with their best-pair selects, result queue whose head is the ``res_`` port register
    * - engine
      - ``g_engine[e].u_engine``
-     - address generator, 16 weight multipliers, rounding and clip, SAD tree, running cost, drop compare
+     - next-pair register, address generator, eight two-term weight multipliers, rounding and clip, SAD tree,
+       running cost, drop compare
    * - xbar
      - ``u_xbar``
-     - central grant, bank address select, bank output registers, two crossbar stages, one aligner per read port
+     - central grant, bank address select, two crossbar stages, one aligner per window read port
    * - winbuf
      - ``u_winbuf``
-     - ``win_`` port registers, 16 window banks, 8 CTU macros, CTU half-word assembly, write decode
+     - ``win_`` port registers, write decode, CTU half-word assembly, macro pin registers, 16 window banks,
+       8 CTU macros, one bank output register per macro
    * - stats
      - ``u_stats``
-     - ``pic_`` port registers, 8 squarers, adder trees, region accumulators, 32-bin histogram, 12 statistics
-       macros
+     - ``pic_`` two-entry input buffer, 8 squarers, adder trees, column accumulator, region read-modify-write,
+       32-bin histogram, 12 statistics macros and their port arbitration
    * - solver
      - ``u_solver``
-     - region outlier filter, moment sums, iterative divider and square root
+     - region outlier filter, moment sums, iterative divider, multiplier and square root
    * - ahb
      - ``u_ahb``
-     - AHB-Lite slave and the ``hclk`` half of the register crossing
+     - AHB-Lite slave and the register crossing (``u_ahb.u_crossing``, both halves)
    * - regs
      - ``u_regs``
      - core register file, weight table, statistics read-back
 
-``ENGINES`` is the sizing parameter of the top, 4 at plan and legal from 2 to 5. Each engine owns two window read
-ports (its L0 run and its L1 run) and one CTU read, so the crossbar serves ``2 x ENGINES`` window ports.
+The two reset synchronisers sit in the top level. ``ENGINES`` is the sizing parameter of the top, 4 as built and
+legal from 2 to 5. Each engine owns two window read ports (its L0 run and its L1 run) and one CTU read, so the
+crossbar serves ``2 x ENGINES`` window ports.
 
 The data flow is as follows. The DMA fills the L0 and L1 reference windows and one of the two CTU buffers over
 ``win_``. The motion estimator sends candidate pairs over ``cand_``, and dispatch hands each one to an engine.
@@ -80,19 +83,22 @@ its result at the edge that closes it. Without refused reads the stages of posit
    * - Cycle
      - Stage
    * - 0
-     - handshake, candidate into the port register
+     - handshake, candidate into the port register (the engine was chosen in cycle -1)
    * - 1
-     - dispatch: engine, context, sequence number, weight select, start columns (``x div 12``, ``x mod 12``)
+     - dispatch: context update, order in the round, weight select, start columns (``x div 12``,
+       ``x mod 12``), into the engine's next-pair register
    * - 2
-     - address generation for position 0, requests to the grant
+     - pair start, request registers load position 0
    * - 3
-     - grant and bank address select, address registered at the macro pins
+     - grant and bank address select, address and enables registered at the macro pins
    * - 4
-     - macro read into the bank output register next to the macro
-   * - 5, 6
-     - crossbar, two registered stages
+     - macro read at the end of the cycle
+   * - 5
+     - read data into the bank output register next to the macro
+   * - 6
+     - first crossbar stage, select within each half of the bank row
    * - 7
-     - aligner picks 8 samples per list out of one or two words
+     - second crossbar stage, which joins the halves, and the aligner, 8 samples per list
    * - 8
      - weighting multiply
    * - 9
@@ -108,7 +114,7 @@ its result at the edge that closes it. Without refused reads the stages of posit
    * - 43
      - drop compare of position 31 and best-pair select
    * - 44
-     - result register loaded, ``res_valid`` high from cycle 45
+     - result pushed into the result queue, ``res_valid`` high from cycle 45
 
 In general position ``p`` is granted in cycle ``g_p``, which is ``3 + p`` without refusals. It is accumulated
 in ``g_p + 8`` and compared with the threshold in ``g_p + 9``.
@@ -116,32 +122,29 @@ in ``g_p + 8`` and compared with the threshold in ``g_p + 9``.
 Latency
 -------
 
-We count latency from the rising edge that transfers a candidate to the rising edge that loads its round's
-result into the result register, which is the edge where ``res_valid`` rises. A lone candidate takes 44 cycles.
-In a round of ``ENGINES`` candidates transferred on consecutive cycles the last candidate comes ``ENGINES - 1``
-cycles after the first, so the result arrives ``43 + ENGINES`` cycles after the round's first candidate. At
-four engines that is 47 against the requirement's bound of 48, which leaves one stage spare for timing fixes.
-Five engines give 48 and leave none.
-
-A testbench that samples ``res_valid`` at rising edges first sees it one edge after the loading edge, so it
-counts one more: 45 for a lone candidate and 48 for a round at four engines. That still meets the bound at four
-engines but has no margin, and it would fail at five.
+We count latency as the testbench measures it, from the cycle of a candidate's handshake to the first cycle in
+which ``res_valid`` is 1 with its round's result. A lone candidate accepted in cycle 0 sees its result in cycle
+45. In a round of ``ENGINES`` candidates transferred on consecutive cycles the last candidate comes
+``ENGINES - 1`` cycles after the first, so the first candidate waits ``44 + ENGINES`` cycles. At four engines
+that is 48, which is exactly the requirement's bound, and the workload run measures 48. Five engines would give
+49. No stage can be added on the path from candidate to result without missing the bound.
 
 The bound covers every candidate of a round of up to ``ENGINES`` candidates transferred on consecutive cycles
-whose reads meet no conflict, with ``res_ready`` high. A round sent with gaps between its candidates is outside
-that case. Its result still comes 44 cycles after its last candidate, so its first candidate can see more than
-48.
+whose reads meet no refusal, with ``res_ready`` high. If both contexts push a result in the same cycle, context 1's
+result leaves one cycle later. A round sent with gaps between its candidates is outside the bound. Its result
+still comes 45 cycles after its last candidate, so its first candidate can see more than 48.
 
 Throughput
 ----------
 
 An engine holds a pair for 32 cycles of grants. With the acceptance rule below, the next round starts on each
 engine exactly as that engine's previous pair issues its last position. At four engines, round A is accepted in
-cycles 0 to 3 and issues its last positions in cycles 34 to 37. Round B, of the other context, is accepted in
-cycles 32 to 35 and issues its first positions in cycles 35 to 38. The engines therefore stay busy and the block
-completes ``ENGINES`` pairs every 32 cycles.
+cycles 0 to 3 and issues its last positions in cycles 34 to 37. Round B, of the other context, waits at the port
+and is accepted in cycles 32 to 35, and it issues its first positions in cycles 35 to 38. The engines therefore
+stay busy and the block completes ``ENGINES`` pairs every 32 cycles. The workload run measures 4.000 pairs per
+32 cycles.
 
-A context gets its result only 47 cycles after its round started, and its next round waits for that result. One
+A context gets its result 48 cycles after its round started, and its next round waits for that result. One
 block alone therefore cannot keep the engines busy, which is why the block has two contexts and the motion
 estimator alternates two blocks.
 
@@ -184,16 +187,29 @@ block rotate through the four macros. For example, row 5 of block (3, 0) in buff
 ``4 + (3 + 5) mod 4 = 4`` at address 5. An engine reads its CTU word on even positions only and keeps it for the
 odd position of the same row.
 
-The CTU macros have no write mask, so the DMA path assembles the two 128-bit halves of a word and writes the
-whole 256-bit word when the second half arrives.
+DMA writes
+----------
+
+A ``win_`` beat is registered at the pins and then decoded into a registered macro write, so that the grant and
+the macro pin registers see only flops and not the port registers at the south edge. For a beat accepted in cycle
+``t``, engine reads of the target macro are refused in ``t + 2``, the write is registered at the macro pins at the
+end of ``t + 2``, and the macro is written at the end of ``t + 3``. A read granted in ``t + 1`` or earlier sees
+the old word and a read granted in ``t + 3`` or later the new one. The write path never stalls, so ``win_ready``
+stays 1 except in reset and a fill runs at one beat per cycle.
+
+The CTU macros have no write mask, so the write path keeps the ``h = 0`` half of a CTU word and writes the whole
+256-bit word when its ``h = 1`` beat arrives, with the held half below it. The RTL does not check that the two
+beats belong together. An ``h = 1`` beat uses the last ``h = 0`` half taken for either CTU buffer, and window
+beats in between leave that half alone.
 
 
 Read grant
 ==========
 
 All reads are granted in one central block (``wpe_grant``). In a cycle where an engine has a position to issue it
-requests up to two L0 words, up to two L1 words and, on even positions, one CTU word. The second word of a list is
-requested only when the offset is above 4. The grant then applies these rules:
+requests up to two L0 words, up to two L1 words and, on even positions, one CTU word. The requests come straight
+from the engine's request registers. The second word of a list is requested only when the offset is above 4. The
+grant then applies these rules:
 
 * Engines are considered in index order, 0 first.
 * Engine ``e`` is granted only if every one of its reads targets a macro that has no DMA write in this cycle and
@@ -202,19 +218,23 @@ requested only when the offset is above 4. The grant then applies these rules:
   window banks and CTU macros alike.
 * Grants are all or nothing. A refused engine claims no macro, repeats the same position in the next cycle, and a
   bubble flows down its pipeline.
-* A DMA write to a macro wins over every engine read of that macro in that cycle, so a fill burst runs at one beat
-  per cycle. The refused engine repeats the read after the write and sees the new data.
+* A DMA write to a macro wins over every engine read of that macro in that cycle. The refused engine repeats the
+  read after the write and sees the new data.
 
 Because the priority order is applied in this one place and not in each bank multiplexer, the rotating-priority
-ECO only has to change the order.
+ECO only has to change the order. The grant is combinational and reaches the engine in the grant cycle.
 
 A real conflict needs two engines on one bank at different addresses. With the skew above that means the same
 window column on rows four apart (``2 x 4 = 8`` banks), or the same bank reached from different columns. The
 lower-index engine goes first and the other one waits a cycle.
 
-Granted reads drive the macro pins in the grant cycle. The word is in the bank output register at the end of the
-next cycle, passes the two crossbar stages and the aligner, and reaches the engine five cycles after the grant as
-eight 10-bit samples per list and, for CTU reads, 16 samples of the block row.
+The granted addresses and enables are registered at the macro pins at the end of the grant cycle, in flops of the
+buffer unit beside the macros. A granted read and a DMA write never target one macro in one cycle, so the pin
+register simply ORs the write address with the granted read addresses. The macro is read at the end of the next
+cycle, and its word is in the bank output register one cycle later. The first crossbar stage then selects, for
+each read port, within each half of the bank row (banks 0 to 3 or 4 to 7), and the second joins the two halves
+and aligns. The engine gets eight 10-bit samples per list five cycles after the grant, and on even positions the
+16 samples of the block row. The CTU word needs no alignment and is held one stage to keep the same latency.
 
 
 Rounds and block contexts
@@ -226,68 +246,85 @@ Rounds
 The motion estimator sends candidates in rounds. A round holds 1 to ``ENGINES`` candidates of one block context,
 sent one after another on ``cand_`` with no candidate of another round between them. Contexts may therefore
 interleave only between rounds. The round's first candidate carries the round size, and its last candidate is
-flagged. The link fields and the rules the testbench checks on them are in the interface specification.
+flagged. The link fields and the rules the testbench checks on them are in the interface specification. The
+dispatch also asserts that the last flag of every round comes with its round size.
 
 Acceptance
 ----------
 
-Let ``rem_e`` be the number of positions engine ``e`` still has to be granted at the start of cycle ``t``, zero
-when it is idle. A candidate accepted in cycle ``t`` has its position 0 granted in ``t + 3`` at the earliest, so
-engine ``e`` can take it without a bubble if ``rem_e <= 3``. We call such an engine *free* at ``t``, and an engine
-with ``rem_e <= 3 + k`` *free within k cycles*. An engine is *reserved* from the acceptance of a candidate given to
-it until that candidate's position 0 is granted.
+Let ``rem_e`` be the number of positions engine ``e`` still has to be granted, zero when it is idle. A candidate
+accepted in cycle ``t`` has its position 0 granted in ``t + 3`` at the earliest, so engine ``e`` can take it
+without a bubble if ``rem_e <= 3`` in cycle ``t``. We call an unreserved engine with ``rem_e <= 3 + k`` in cycle
+``t`` *free within k cycles*. An engine is *reserved* from the acceptance of a candidate given to it until that
+candidate starts on the engine. From its start until its position 0 is granted the engine counts 32 positions to
+go, so it stays unavailable to a new round until position 0 is granted.
 
-The first candidate of a round of ``n`` candidates is accepted in cycle ``t`` only when all of the following hold:
+``cand_ready`` comes from a flop, so dispatch decides in cycle ``t - 1`` whether a candidate can be taken in
+cycle ``t``. It predicts each ``rem_e`` for cycle ``t`` as one less than its current value, which assumes a grant
+in ``t - 1``, so a refusal or a drop is seen one cycle late. The engine for that candidate is chosen at the same
+time: the unreserved engine with the fewest predicted positions left, the lowest index winning a tie. The ready
+flop is set as follows:
 
-* for every ``k = 0 .. n-1``, at least ``k + 1`` unreserved engines are free within ``k`` cycles,
-* the previous result of its context has entered the result queue,
-* the result queue has room for one more result.
+* In the cycle of a handshake, ``cand_ready`` stays 1 if that candidate is not the last of its round and another
+  unreserved engine exists. After a round's last candidate it is 0 for one cycle, so the next round starts two
+  cycles after it at the earliest.
+* Inside a round, while the next candidate has not come yet, ``cand_ready`` is 1 if any unreserved engine
+  exists.
+* Between rounds, with a first candidate waiting at the port, ``cand_ready`` is 1 when its round of ``n``
+  candidates fits: for every ``k = 0 .. n-1`` at least ``k + 1`` engines are free within ``k`` cycles. In
+  addition the previous result of its context must have entered the result queue or be entering it in that
+  cycle, and fewer than four rounds may have results that have not yet left on ``res_``.
+* Between rounds with nothing offered, ``cand_ready`` is 1 only if a round of ``ENGINES`` candidates would fit,
+  both contexts have no round outstanding and the result count allows one more. A first candidate that arrives
+  while ``cand_ready`` is 0 is judged by its own round size and context in the next decision, so it is taken in
+  its second cycle at the port at the earliest.
 
-Later candidates of the round are accepted whenever an unreserved engine is free. Each accepted candidate goes to
-the unreserved engine with the smallest ``rem``, the lowest index winning a tie. The engine holds the candidate in
-a next-pair register until its current pair has issued its last position.
-
-The first condition lets candidate ``k`` of a back-to-back round start on an engine that is still finishing, as
-long as the engine is done by the time that candidate arrives. Once a round's first candidate is in, the rest of
-the round never waits, and in particular never waits behind the other context. The second condition keeps two
-rounds of one context from merging. Without it a new block could reset the context's best while the previous
-block's pairs are still running. Requiring rounds to be contiguous keeps the link from deadlocking, because a
-round that has reserved engines can never sit behind a candidate of the other context that is waiting for them.
-The three rules answer findings S1, S2 and S3 of the *Design review*.
-
-``cand_ready`` comes from a flop, so dispatch decides one cycle ahead from the ``rem`` values it predicts.
+Later candidates of a round therefore take any unreserved engine and never wait, in particular never behind the
+other context. The first candidate's check lets candidate ``k`` of a back-to-back round start on an engine that
+is still finishing, as long as the engine is done by the time that candidate arrives. The engine holds the
+candidate in its next-pair register until its current pair has issued its last position. The context rule keeps
+two rounds of one context from merging. Without it a new block could reset the context's best while the previous
+block's pairs are still running. Requiring rounds to be contiguous keeps the link from deadlocking, because a round
+that has reserved engines can never sit behind a candidate of the other context that is waiting for them. The
+three rules answer findings S1, S2 and S3 of the *Design review*.
 
 Block contexts
 --------------
 
 Each of the two contexts holds:
 
-* the best pair: cost, ``x0``, ``y0``, ``x1``, ``y1``, ``ref0``, ``ref1`` and its sequence number,
+* the best pair: cost, ``x0``, ``y0``, ``x1``, ``y1``, ``ref0``, ``ref1``, its order in its round and a flag that
+  it comes from the current round,
 * the threshold register ``T``,
-* the number of pairs in flight and the completed count of the current round,
-* a flag that the round's last candidate has been accepted, and the tag of that candidate.
+* the vectors of the current round's candidates by order,
+* the completed count of the current round, a flag that a round is active, a flag that its last candidate has
+  been dispatched, and the tag of that candidate.
 
 A round flagged ``first_block`` resets the best cost to 262,143 (all ones, meaning no best yet) when its first
-candidate is accepted. The best pair of a context is therefore its best since its last ``first_block`` round, and
-it may come from an earlier round of the same block.
+candidate is dispatched. The best pair of a context is therefore its best since its last ``first_block`` round,
+and it may come from an earlier round of the same block.
 
-Each accepted candidate gets a sequence number in its context. The best-pair select compares, in one cycle, the
-final costs of all pairs of the context that finish in that cycle with the context's best, and ranks them by cost
-and then by sequence number. Equal costs therefore go to the candidate accepted first, whatever order the pairs
-finish in and whichever engine ran them. This also keeps the result independent of the arbitration scheme.
+Each candidate carries its order in the round (0 to ``ENGINES - 1``) through the engine. The best-pair select
+compares, in one cycle, the final costs of all pairs of the context that finish in that cycle with the context's
+best. It ranks them by cost and then by order, and a best from an earlier round wins every tie, since it was
+accepted before any pair of the current round. Equal costs therefore go to the candidate accepted first, whatever
+order the pairs finish in and whichever engine ran them. This also keeps the result independent of the arbitration
+scheme.
 
-A round's result is pushed into the result queue (four entries) in the cycle after the context's pairs in flight
-reach zero with its last candidate accepted. A round whose pairs were all dropped still produces a result, with a
-completed count of 0.
+Each engine reports the contexts of the pairs it holds, in its next-pair register or still live in its pipeline.
+A round's result is pushed into the result queue (four entries) in the first cycle in which the round's last
+candidate has been dispatched and no engine holds a pair of the context. A round whose pairs were all dropped
+still produces a result, with a completed count of 0. If both contexts push in one cycle, context 0's result goes
+first.
 
 Early drop and the threshold register
 -------------------------------------
 
 Every context has a threshold register ``T`` between its best cost and the drop compares. In the base design
-``T`` is loaded from the best cost. The running cost ``C_p`` after position ``p`` is compared with ``T`` in the
-cycle after it is accumulated, and a pair with ``C_p > T`` is dropped. It issues no more reads, accumulates
-nothing more and releases its engine. Data of the dropped pair still in the pipeline is discarded by a pair tag.
-The exact timing, for a pair whose position ``p`` is granted in cycle ``g_p``, is:
+``T`` is loaded from the best cost every cycle. The running cost ``C_p`` after position ``p`` is compared with
+``T`` in the cycle after it is accumulated, and a pair with ``C_p > T`` is dropped. It issues no more reads,
+accumulates nothing more and releases its engine. Data of the dropped pair still in the pipeline is discarded by a
+pair tag. The exact timing, for a pair whose position ``p`` is granted in cycle ``g_p``, is:
 
 * ``C_p`` is in the cost register at the end of cycle ``g_p + 8``.
 * In cycle ``g_p + 9`` it is compared with ``T`` as ``T`` stands in that cycle. On ``C_p > T`` the pair is
@@ -298,7 +335,7 @@ The exact timing, for a pair whose position ``p`` is granted in cycle ``g_p``, i
 * A pair that survives position 31 finishes. The select runs in cycle ``g_31 + 9`` (43 without refusals) and
   updates the context's best at its end. ``T`` takes the new best at the end of ``g_31 + 10``, so drop compares
   see it from ``g_31 + 11``.
-* The round's result is loaded into the result register at the end of the cycle after the round's last pair
+* The round's result is loaded into the result queue at the end of the cycle after the round's last pair
   finished or was dropped.
 
 The best only falls during a block, so ``T`` can be higher than the current best for a few cycles but never
@@ -351,8 +388,9 @@ the prediction is ``4220 >> 3 = 527``.
 After reset every delta and offset is 0 and ``LOG2_DENOM`` is 0, so ``w = 1`` and the engines compute the plain
 bi-prediction average ``(s0 + s1 + 1) >> 1``.
 
-The largest cost is ``256 x 1023 = 261,888``, so costs are 18 bits wide and the all-ones value 262,143 is free
-to mean "no best yet".
+Dispatch reads the weight table in cycle 1, so each candidate uses the table as it stands when it is
+dispatched. The largest cost is ``256 x 1023 = 261,888``, so costs are 18 bits wide and the all-ones value
+262,143 is free to mean "no best yet".
 
 
 Statistics
@@ -368,15 +406,17 @@ Regions
 -------
 
 The beat in beat column ``bx`` of line ``y`` belongs to region column ``min(bx div REG_W, 29)`` and region row
-``min(y div REG_H, 16)``. Software programs ``REG_W = ceil(PIC_W / 30)`` and ``REG_H = ceil(PIC_H / 17)``, and
-must keep ``30 x REG_W >= PIC_W`` and ``17 x REG_H >= PIC_H``. The ``min()`` then never clips, and no region is
-larger than ``REG_W`` beats by ``REG_H`` lines. Since ``REG_W`` can be up to 32 and ``REG_H`` up to 255, every
-picture up to 7680 x 4320 fits. Column ``c`` spans the beats ``c x REG_W`` up to ``(c + 1) x REG_W - 1`` that lie
-inside the line, and the last column and row take whatever remains.
+``min(y div REG_H, 16)``, so the last column and the last row take whatever remains of the picture. Software
+derives the region size from the picture size with this rule::
 
-A region never holds more than 256 x 255 samples, so ``S`` stays below ``256 x 255 x 1023 = 66,781,440 < 2^26``
-and ``Q`` below ``68,317,413,120 < 2^36``. A picture of 7680 x 4320 has 33,177,600 samples, which fits the
-25-bit histogram count.
+   REG_W = ceil(PIC_W / 30)    if 29 x ceil(PIC_W / 30) < PIC_W,   else floor(PIC_W / 30)
+   REG_H = ceil(PIC_H / 17)    if 16 x ceil(PIC_H / 17) < PIC_H,   else floor(PIC_H / 17)
+
+The result must give ``REG_W >= 2`` and ``REG_H >= 1``, which holds for ``PIC_W >= 59`` beats (472 samples) and
+``PIC_H >= 17`` lines. The rule takes the rounded-up size wherever that still leaves something for the last
+column or row, and the rounded-down size otherwise, so every region holds samples. Rounding up alone would not
+do. For 1280 x 720 (``PIC_W = 160``) it gives ``REG_W = 6``, and ``29 x 6 = 174`` beats would leave columns 27 to
+29 empty. The rule gives 5, and the last column gets 15 beats.
 
 .. list-table::
    :header-rows: 1
@@ -387,42 +427,52 @@ and ``Q`` below ``68,317,413,120 < 2^36``. A picture of 7680 x 4320 has 33,177,6
      - ``PIC_H``
      - ``REG_W``
      - ``REG_H``
-     - Regions
-   * - 1920 x 1080
-     - 240
-     - 1080
-     - 8
-     - 64
-     - 64 x 64 samples, the last row 64 x 56
-   * - 7680 x 4320
-     - 960
-     - 4320
-     - 32
-     - 255
-     - 256 x 255 samples, the last row 256 x 240
-   * - 1280 x 720
-     - 160
-     - 720
-     - 6
-     - 43
-     - 48 x 43 samples, column 26 is 32 samples wide, columns 27 to 29 are empty, the last row is 32 lines
+     - Regions (samples x lines)
    * - 480 x 272
      - 60
      - 272
      - 2
      - 16
-     - 16 x 16 samples everywhere
+     - 16 x 16 everywhere
+   * - 1280 x 720
+     - 160
+     - 720
+     - 5
+     - 43
+     - 40 x 43, the last column 120 samples wide, the last row 32 lines
+   * - 1920 x 1080
+     - 240
+     - 1080
+     - 8
+     - 64
+     - 64 x 64, the last row 56 lines
+   * - 7680 x 4320
+     - 960
+     - 4320
+     - 32
+     - 255
+     - 256 x 255, the last row 240 lines
 
-The 1280 x 720 line shows that a rounded-up region size can leave the last columns, or rows, of the grid empty.
-The picture writes no word for an empty region, so that word keeps old data, and the solver skips such regions.
-In general the number of samples of region ``k = row x 30 + col`` is ``n_k = 8 x w_col x h_row`` with::
+No region is larger than 256 samples by 255 lines. Where the rule rounds up, the last column is between 1 and
+``REG_W`` beats wide, and ``REG_W = ceil(PIC_W / 30)`` is at most 32 for ``PIC_W <= 960``. Where it rounds down,
+``PIC_W <= 29 x (REG_W + 1)``, so the last column is at most 29 beats wide. In the same way the last row is at most
+``REG_H`` lines or at most 16 lines, and ``REG_H`` is at most 255 for ``PIC_H <= 4320``. A region therefore holds
+at most 65,280 samples, below 65,536, so ``S`` stays below ``65,280 x 1023 = 66,781,440 < 2^26`` and ``Q`` at or
+below ``65,280 x 1023^2 = 68,317,413,120 < 2^36``. The column accumulator, which sums one region's beats of one
+line in 18 and 28 bits, also relies on the 32-beat limit. A picture of 7680 x 4320 has 33,177,600 samples, which
+fits the 25-bit histogram count.
 
-   w_col = min(REG_W, max(0, PIC_W - col x REG_W))     for col < 29,   w_29 = max(0, PIC_W - 29 x REG_W)
-   h_row = min(REG_H, max(0, PIC_H - row x REG_H))     for row < 16,   h_16 = max(0, PIC_H - 16 x REG_H)
+A picture programmed otherwise, so that a region gets no samples, is outside the specification. The picture writes
+no word for such a region, and the solver would read the stale word as if the region had samples. With the rule,
+region ``k = row x 30 + col`` holds ``n_k = 8 x w_col x h_row`` samples, with ``w_col = REG_W`` for
+``col < 29``, ``w_29 = PIC_W - 29 x REG_W``, ``h_row = REG_H`` for ``row < 16`` and
+``h_16 = PIC_H - 16 x REG_H``.
 
 ``REG_W`` must be at least 2. Region columns alternate between the two region macros of a slot (region ``k`` in
-macro ``k mod 2``), and one region column of at least two beats leaves each macro at most one read-modify-write
-every four cycles, so the unit keeps up with one beat per cycle. With ``REG_W = 1`` it could not.
+macro ``k mod 2``), and a region column of at least two beats leaves each macro at most one read-modify-write
+every four cycles, so the unit keeps up with one beat per cycle. A last column of one beat (``PIC_W = 59``, for
+example) puts two updates of one macro three beats apart. The unit then delays the write of the earlier one by a
+cycle, which costs no beat.
 
 Memory layout and update
 ------------------------
@@ -431,15 +481,26 @@ Slot ``s`` (0 to 3) holds one picture in statistics macros ``3s``, ``3s + 1`` an
 
 * region ``k`` is in macro ``3s + (k mod 2)`` at address ``k div 2``, as the word ``{2'b00, Q[35:0], S[25:0]}``,
 * histogram bin ``b`` is in macro ``3s + 2`` at address ``b`` (0 to 31), count in bits 24:0,
-* addresses 32 to 255 of macro ``3s + 2`` are scratch for the solver.
+* addresses 32 to 255 of macro ``3s + 2`` are not used.
 
-The first line of each region row overwrites the region words of that row, and later lines read, add and write
-back. The histogram is written after the picture's last beat. ``STATUS.stats_busy`` is 1 from the first beat of a
-picture until its histogram is written, and ``STATUS.picture_done`` is then set. A beat with ``pic_sof`` starts a
-new picture in the slot named by ``STATS_SLOT`` at that moment, and abandons any unfinished picture.
+The column accumulator sums the beats of one region column in one line. When the column ends, the region word is
+updated. The first line of each region row overwrites the region words of that row, and later lines read, add and
+write back. The histogram is written after the picture's last beat, one bin per cycle. A beat with ``pic_sof``
+starts a new picture in the slot named by ``STATS_SLOT`` at that moment, and abandons any unfinished picture.
+Beats outside a picture are taken and ignored.
 
-Software reads any statistics word through ``STATS_ADDR``, ``STATS_LO`` and ``STATS_HI``. When the unit's own
-writes and a solver or register read want the same macro in one cycle, the write goes first.
+The picture's reads and writes own the macro ports. Register read-back and solver reads take cycles in which the
+picture reads no macro and writes none of theirs, read-back first.
+
+Picture flow
+------------
+
+The ``pic_`` port feeds a two-entry buffer, and a picture flows through the squarers and adder trees without
+stalls. ``pic_ready`` drops in two cases only. A new picture's first beat waits until the previous picture's
+histogram has been written, which ends about 34 cycles after that picture's last beat. A picture of at most three
+beats per line, which the region rule excludes, is taken at one beat every four cycles. ``STATUS.stats_busy`` is
+1 from the first beat of a picture until its histogram is written, and ``STATUS.picture_done`` is set about 36
+cycles after the last beat.
 
 
 Weight solver
@@ -453,7 +514,7 @@ reference model implements the same steps.
 
 1. **Outlier filter.** For each region the ratio key is
    ``key_k = min(255, floor(64 x Sc_k / Sr_k))``, an unsigned Q2.6 value (255 when ``Sr_k = 0``). The region is
-   kept if ``n_k > 0`` and ``RATIO_LO <= key_k <= RATIO_HI``. At reset the limits are 0.75 and 1.33.
+   kept if ``RATIO_LO <= key_k <= RATIO_HI``. At reset the limits are 0.75 and 1.33.
 2. **Moments.** Over the kept regions, ``N = sum n_k``, ``M1c = sum Sc_k``, ``M2c = sum Qc_k``,
    ``M1r = sum Sr_k`` and ``M2r = sum Qr_k``.
 3. **Empty set.** If ``N = 0`` the entry stays as it is, ``STATUS.solve_error`` is set and the slot counts as
@@ -468,7 +529,7 @@ reference model implements the same steps.
    ``-128 <= ((r x 2^d + 2^15) >> 16) - 2^d <= 127``. It always exists, because ``d = 0`` gives a delta between
    -1 and 3.
 7. **Common denominator.** After all slots, ``D`` is the smallest ``Dmax_s`` of the solved slots, and
-   ``LOG2_DENOM`` is set to ``D``. Each ``Dmax_s`` is also written into ``DMAX``.
+   ``LOG2_DENOM`` is set to ``D``.
 8. **Weight.** For each solved slot, ``w = (r x 2^D + 2^15) >> 16`` and ``delta = w - 2^D``.
 9. **Offset.** ``onum = mc x 2^D - w x mr`` (signed) and
    ``offset = clip(-128, 127, (onum + 2^(D+9)) >> (D+10))`` with an arithmetic shift, which rounds half up. The
@@ -484,6 +545,23 @@ picture is a fade to ``0.8 x ref + 20`` (mean 420, variance 6,400). Then ``mr = 
 ``w = 102`` and a delta of -26, so ``Dmax = 7``. With ``D = 7`` the offset numerator is
 ``107,520 x 128 - 102 x 128,000 = 706,560`` and the offset is ``(706,560 + 2^16) >> 17 = 5``, that is 20 in 10-bit
 units, as expected.
+
+Two passes
+----------
+
+The solver keeps no result per slot. It walks the slots 0 to 3 twice. The first pass computes the moments of each
+slot of the mask, finds its ``Dmax`` by trying ``d = 7`` downwards, and writes its field of ``DMAX``. At the end of
+that pass ``LOG2_DENOM`` is written with ``D`` if any slot was solved, and the solver stops if none was. The second
+pass computes the moments of each solved slot again and writes its entry with the common ``D``. Every ``SOLVE``
+writes all four fields of ``DMAX``: a solved slot gets its ``Dmax``, and every other slot 0.
+
+A reference slot takes about 55,000 cycles over both passes, most of them in the 30 key divisions of each region
+row. ``LOG2_DENOM`` changes at the end of the first pass and the entries during the second, so a candidate
+dispatched during a solve can see a mix of old and new values.
+
+The solver copies the mask, ``STATS_SLOT``, ``RATIO``, ``PIC_SIZE`` and ``REGION`` when it starts. It reads the
+statistics macros through the read port of the statistics unit, so a picture in progress and the solver can run
+at the same time. If that picture writes a slot the solver is reading, the results are undefined.
 
 Outlier filter
 --------------
@@ -501,13 +579,8 @@ Divider and square root
 -----------------------
 
 Division and the square root are iterative fixed point. A restoring divider produces one quotient bit per cycle,
-and the square root is the digit-by-digit integer method with one result bit per step. Products are formed by
-shift and add. Even a solve over three references is short against a picture of millions of cycles, and the
-iterative units keep the solver near its 8,000-cell estimate.
-
-The solver reads the statistics macros through a port of the statistics unit. A picture in progress and the
-solver can run at the same time, and the statistics writes win the macro port. Software must leave
-``PIC_SIZE``, ``REGION``, ``STATS_SLOT`` and ``RATIO`` alone while ``solver_busy`` is 1.
+the square root is the digit-by-digit integer method with one result bit per step, and products are formed by a
+shift-and-add multiplier. The iterative units keep the solver at about 5,000 cells.
 
 
 Memories
@@ -543,10 +616,11 @@ instance ``u_ram`` inside. All signal pins of each macro are on its left edge on
 M1 to M4 only.
 
 The kit ships typical-only Liberty for these macros, so every SRAM timing figure here is an estimate. The read is
-218 ps in that Liberty, and we derate it by 10 %, so only the bank output register follows the macro in the
-read cycle. The kit's simulation models give unknown read data when ``ce`` is low, so the logic uses read data
-only in the cycle after a real read. The kit has no behavioural model of ``fakeram7_64x256``, so we keep our own
-with the LEF's pin names for simulation.
+218 ps in that Liberty, and we derate the macros by 10 % against 5 % for the cells. The window and CTU macros
+therefore get their address and enables from flops at their pins, and their read data goes straight into the
+bank output register. The kit's simulation models give unknown read data when ``ce`` is low, so the logic uses
+read data only in the cycle after a real read. The kit has no behavioural model of ``fakeram7_64x256``, so we
+keep our own with the LEF's pin names for simulation.
 
 
 Clocks and modes
@@ -574,47 +648,80 @@ Clocks and modes
 
 ``clk`` is ten times the 148.5 MHz video reference. ``clk`` and ``hclk`` are asynchronous. Only the AHB slave
 and its half of the register crossing run on ``hclk``. Register accesses cross with a four-phase request and
-acknowledge through two-flop synchronisers (``wpe_sync2``), with the address, data and write flag held stable in
-``hclk`` flops until the acknowledge returns. Every crossing and every asynchronous input is bounded by a maximum
-delay of one core period, 673.4 ps. Setup is timed at SS, 0.63 V, 100 C with OCV, and hold at SS and FF.
+acknowledge through two-flop synchronisers (``wpe_sync2``). The address, data and write flag are held stable in
+``hclk`` flops until the acknowledge returns, and the core copies them into its own flops when it sees the
+request. Every crossing and every asynchronous input is bounded by a maximum delay of one core period, 673.4 ps.
+Setup is timed at SS, 0.63 V, 100 C with OCV, and hold at SS and FF.
 
 The modes are ``func`` and ``shift``. In ``func`` both ``scan_mode`` and ``scan_en`` are 0. In ``shift`` both are
 1, both clocks run at 100 MHz, the clock gates are held open through their test input, and the reset
 synchronisers pass the raw reset through. Clock gates are ``ICGx2_ASAP7_75t_L`` cells behind the wrapper
 ``wpe_clock_gate`` with ``scan_en`` on the test input. They gate wide register groups that load rarely or in
-bursts.
+bursts, 155 of them at four engines.
 
 
 Resets
 ======
 
 Each reset input, ``rst_n`` for the core and ``hresetn`` for the AHB side, passes through its own synchroniser
-(``wpe_reset_sync``). The synchroniser is two flops without asynchronous reset that sample the raw input, so both
-the assertion and the release of the reset are synchronous to the domain's clock. In ``shift`` mode its output
-is the raw input. Every other flop has a synchronous reset or none, because ASAP7's scan flops have no
-asynchronous reset.
+(``wpe_reset_sync``) of three flops without asynchronous reset. Both the assertion and the release of the reset
+are therefore synchronous to the domain's clock. The synchroniser has two outputs. The port output comes after the
+second flop and the logic output after the third. In ``shift`` mode both outputs are the raw input. Every other
+flop has a synchronous reset or none, because ASAP7's scan flops have no asynchronous reset.
+
+The core's port handshake flops (``cand_ready``, ``res_valid``, ``pic_ready`` and ``win_ready``, with the port
+registers behind them) are cleared while either output is low. They therefore drop one edge before the logic
+behind them enters reset, and rise only after that logic has left it, so a link partner never sees ready or valid
+at the edge where the logic is reset. The AHB slave has no such output, since ``hreadyout`` is 1 in reset, and
+it takes its reset from the port output of its synchroniser.
+
+We count rising edges of a domain's clock from the first one that samples the new level of the raw reset. In
+silicon that can be one edge later.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Reset
+     - Edges
+   * - ``rst_n`` falls
+     - Port flops cleared at the third ``clk`` edge, core logic reset from the fourth
+   * - ``rst_n`` rises
+     - Core logic reset for the last time at the third ``clk`` edge, port flops free to rise at the fourth
+   * - ``hresetn`` falls
+     - AHB slave and ``hclk`` half of the crossing reset from the third ``hclk`` edge
+   * - ``hresetn`` rises
+     - AHB slave reset for the last time at the second ``hclk`` edge, normal from the third
+
+A reset low for ``L`` edges of its own clock thus resets the logic at ``L`` edges.
 
 We synchronise the assertion as well as the release on purpose (finding S4 of the *Design review*). An
-asynchronously asserted reset that feeds the D logic of synchronous-reset flops arrives at an arbitrary point of the
-clock cycle. Some flops of a register see it at the next edge and others do not, and a flop can go metastable. In
-the worst case the ``hclk`` side of the crossing raises its request while its address and data flops are only partly
-cleared, and the core performs a wrong write that survives because only ``hclk`` was reset. In the same way
-``rst_n`` could make ``cand_ready`` or ``res_valid`` metastable at a running neighbour. RTL simulation clears every
-flop on the same edge and the maximum delay constraint does not time the assertion against the clock, so neither
-would show the fault. With both edges synchronised the reset reaches the logic as an ordinary synchronous signal
-that static timing covers. The cost is two clock cycles of delay at each edge of the reset. For the same reason the
-held address and data flops of the crossing have no reset at all, so a reset of the sending side cannot change what
-the receiving side samples.
+asynchronously asserted reset that feeds the D logic of synchronous-reset flops arrives at an arbitrary point of
+the clock cycle. Some flops of a register see it at the next edge and others do not, and a flop can go metastable.
+In the worst case the ``hclk`` side of the crossing raises its request while its address and data flops are only
+partly cleared, and the core performs a wrong write that survives because only ``hclk`` was reset. In the same
+way ``rst_n`` could make ``cand_ready`` or ``res_valid`` metastable at a running neighbour. RTL simulation clears
+every flop on the same edge and the maximum delay constraint does not time the assertion against the clock, so
+neither would show the fault. With both edges synchronised the reset reaches the logic as an ordinary synchronous
+signal that static timing covers. For the same reason the held address and data flops of the crossing have no
+reset at all, so a reset of the sending side cannot change what the receiving side copies. The ``hclk`` side also
+raises its request three ``hclk`` cycles after it has taken the write data. A master in reset may drive anything
+from the moment ``hresetn`` falls, and the synchroniser needs up to three edges to show it, so a write whose data
+was taken under reset is dropped before its request goes out.
 
 A reset of one domain alone does the following.
 
 * **Core reset alone.** Dispatch, the engines, the contexts, the result queue, the statistics picture in
   progress, the solver and every core register return to their reset state, so pairs and results in flight are
   lost. The SRAM contents are kept. The AHB slave keeps running. ``ID`` and ``HSTAT`` answer as usual,
-  ``HSTAT.core_in_reset`` reads 1, and accesses to core registers end with an ERROR response.
-* **AHB reset alone.** Only the AHB slave and the ``hclk`` half of the crossing return to reset. The core goes on
-  evaluating, taking pictures and running the solver, and keeps its register values. A register write in the
-  middle of crossing when the reset hits lands exactly once or not at all.
+  ``HSTAT.core_in_reset`` reads 1 from a few ``hclk`` cycles after ``rst_n`` falls until a few after it rises,
+  and while it is 1 accesses to core registers end with an ERROR response. An access waiting on the core when the
+  ``hclk`` side sees the core reset is ended with ERROR.
+* **AHB reset alone.** Only the AHB slave and the ``hclk`` half of the crossing return to reset. In reset the slave
+  drives ``hreadyout`` 1 with OKAY and takes no address phase, and an access waiting on the core is dropped. The
+  core goes on evaluating, taking pictures and running the solver, and keeps its register values. A register
+  write in the middle of crossing when the reset hits lands exactly once, with the right address and data, or not
+  at all.
 
 After its own reset each side of the crossing waits for the other side's handshake signal to be low before it
 counts a new edge. A request or acknowledge left high from before the reset is therefore never taken as a new
@@ -624,10 +731,41 @@ Minimum reset lengths
 ---------------------
 
 Both clocks must run during reset. ``rst_n`` must stay low for at least 16 ``clk`` cycles and at least 4 ``hclk``
-cycles. Three ``clk`` cycles pass the synchroniser and apply the reset, and the ``hclk`` side needs about three
-``hclk`` cycles to see the core reset through its synchroniser and to end an access in flight. ``hresetn`` must
-stay low for at least 4 ``hclk`` cycles and at least 16 ``clk`` cycles, so that the ``hclk`` side is reset and
-the core side has seen the request fall and lowered its acknowledge before the ``hclk`` side leaves reset.
+cycles, and ``hresetn`` for at least 4 ``hclk`` cycles and at least 16 ``clk`` cycles. Each reset has to clear
+its own domain and bring the crossing to rest in the other one:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 56 32
+
+   * - Reset
+     - What it must cover
+     - Edges needed
+   * - ``rst_n``
+     - the core synchroniser and port stage, then at least one reset edge of the core logic
+     - 4 ``clk``
+   * - ``rst_n``
+     - the ``hclk`` side samples the core's reset flag through its two-flop synchroniser and ends a waiting
+       access
+     - 3 ``hclk`` while the flag is up
+   * - ``hresetn``
+     - the AHB synchroniser, then at least one reset edge of the slave
+     - 3 ``hclk``
+   * - ``hresetn``
+     - the core sees the request fall through its two-flop synchroniser and drops its acknowledge
+     - 4 ``clk``
+
+The ``hclk`` term of ``rst_n`` is the one that matters. The core raises its reset flag at the fourth ``clk`` edge
+with ``rst_n`` low and holds it for as long as ``rst_n`` was low, so a pulse shorter than about one ``hclk`` period
+could slip between two ``hclk`` samples. An access waiting on the core would then never get its acknowledge, because
+the core, just out of reset, waits for the request to fall first. With 4 ``hclk`` cycles at least three ``hclk``
+edges sample the flag, so ``core_in_reset`` is 1 for at least two of them even if the first goes metastable. The 16
+``clk`` cycles (10.8 ns) cover the four ``clk`` edges with a wide margin and, at the nominal clocks, the 4 ``hclk``
+cycles as well. For ``hresetn`` the 4 ``hclk`` cycles give the slave at least three reset edges. The core needs four
+``clk`` edges to see the request fall and drop its acknowledge, and the 16 ``clk`` cycles leave time for that
+acknowledge to cross back, so the slave's first core-register access after the reset waits at most a cycle or two
+for the crossing to settle. The testbench runs both resets at exactly these lengths, alone, together, and with a
+core reset starting in every ``hclk`` cycle of a register write.
 
 No port accepts a transfer while the logic behind it is in reset. The exact edges at the ports, and what an access
 in the first cycle after a reset sees, are in the interface specification.
@@ -637,53 +775,64 @@ Scan
 ====
 
 The design has 16 scan chains. Chains never mix clock domains. The ``hclk`` flops, a few hundred, form one chain,
-and the ``clk`` flops form the other fifteen, balanced in length. The flow swaps every flop for its scan version
-after the floorplan and stitches the chains by location after the first global placement, so the RTL leaves
-``scan_in`` unread and ties ``scan_out`` to 0. In the layout each ``scan_out`` bit is driven through an AND gate
-with ``scan_mode``, so the scan outputs stay at 0 in ``func`` mode. Shift runs at 100 MHz with ``scan_en`` and
-``scan_mode`` at 1, which opens every clock gate and bypasses both reset synchronisers.
+and the ``clk`` flops form the other fifteen, balanced in length. Synthesis keeps every flop a plain ``DFFHQN``
+cell, which a scan flop replaces one for one. The flow swaps the flops after the floorplan and stitches the
+chains by location after the first global placement, so the RTL leaves ``scan_in`` unread and ties ``scan_out``
+to 0. In the layout each ``scan_out`` bit is driven through an AND gate with ``scan_mode``, so the scan outputs
+stay at 0 in ``func`` mode. Shift runs at 100 MHz with ``scan_en`` and ``scan_mode`` at 1, which opens
+every clock gate and bypasses both reset synchronisers. Run 01 was placed without scan flops.
 
 
 Sizing
 ======
 
-The plan estimates the standard cells at four engines as below. The first synthesis counts them, and ``ENGINES``
-is then set within 2 to 5 to come nearest 85,000 instances. Each engine with its share of the crossbar is about
-11,000 cells. Five engines are allowed only if the pipeline keeps its 44 cycles, since they leave no stage spare.
-The sign-off command fits about 110,000 synthesized cells in one ASAP7 level, so the flat design must stay under
-that.
+The plan estimated the standard cells at four engines as below. The first full synthesis at four engines (LVT and
+SLVT, SS corner, 673.4 ps), with the units kept as separate modules, counted the last column. The engines came
+out larger than planned and the solver smaller, because the iterative units need little logic.
 
-.. list-table:: Cell count by unit at four engines (estimates until the first synthesis fills the last column)
+.. list-table:: Cell count by unit at four engines
    :header-rows: 1
    :widths: 52 24 24
 
    * - Unit
      - Cells, plan estimate
      - Cells, first synthesis
-   * - engines
+   * - engines (four)
      - 22,000
-     - not yet run
-   * - xbar (grant, bank registers, crossbar, aligners)
+     - 29,202
+   * - xbar (grant, crossbar, aligners)
      - 26,000
-     - not yet run
+     - 23,845
    * - stats
      - 8,000
-     - not yet run
+     - 9,702
+   * - winbuf (write path, macro pin and bank output registers)
+     - 7,000
+     - 8,230
    * - solver
      - 8,000
-     - not yet run
-   * - winbuf write path and CTU read path
-     - 7,000
-     - not yet run
+     - 5,079
    * - dispatch
      - 3,000
-     - not yet run
-   * - ahb and register file
+     - 3,515
+   * - regs, register crossing, AHB slave
      - 4,000
-     - not yet run
-   * - total before scan, clock tree and repair
+     - 697 + 261 + 185
+   * - top level
+     - 
+     - 119
+   * - total
      - about 78,000
-     - not yet run
+     - 80,835
+
+Flat synthesis of the same RTL gives 79,143 cells, the 36 macros included, with 18,042 registers, 155 clock gates
+and 13.2 % SLVT. After placement in the first full flow run (run 01 of the run records) the design holds 104,559
+instances, of which 14,585 are tap and end cells, with 16.7 % SLVT against the limit of 32 %. The sign-off command
+fits about 110,000 synthesized cells in one ASAP7 level, well above what we have.
+
+``ENGINES`` stays at 4. It comes nearest the requirement's 85,000 instances: 89,974 placed instances without the
+taps. A fifth engine would add more than 10,000 cells (an engine of about 7,300 and its read ports in the
+crossbar), and it would lift the latency of a full round to 49 cycles, over the bound.
 
 
 Floorplan
@@ -692,17 +841,20 @@ Floorplan
 Core size
 ---------
 
-The 36 macros take ``16 x 16.72 x 84 + 12 x 16.72 x 42 + 8 x 33.25 x 46.8 = 43,347 um2``. At 85,000 instances of
-about 0.14 um2 on average the standard cells and taps take roughly 11,700 um2 (an estimate until synthesis), so
-cells and macros together take about 55,000 um2. At the starting utilisation of 55 %, counting cells, taps and
-macros, the core is ``55,000 / 0.55 = 100,000 um2``. The outline is a rectangle 1.5 times as wide as it is tall,
-so the core is ``sqrt(1.5 x 100,000) = 387`` um by 258 um, about 390 x 260 um.
+The outline is sized from the synthesized netlist until RTL freeze, after which it is fixed. The 36 macros take
+``16 x 16.72 x 84 + 12 x 16.72 x 42 + 8 x 33.25 x 46.8 = 43,347 um2``. The netlist's standard cells take
+12,351 um2 and the taps about 500 um2, so cells, taps and macros together take 56,196 um2. At the starting
+utilisation of 55 % the core is about ``56,196 / 0.55 = 102,200 um2``. The die is 1.5 times as wide as it is tall,
+with a margin of 2.16 um around the core. The die's height is snapped to the 4.32 um grid of rows and M4 tracks,
+so that 1.5 times it stays on the 0.432 um site grid. The result is a die of 395.28 x 263.52 um and a core of
+390.96 x 259.20 um, which gives a utilisation of 55.45 % at the floorplan.
 
 Macro placement
 ---------------
 
-The floorplan follows the data flow from the motion estimator in the west and the DMA in the south. From west to
-east:
+The floorplan follows the data flow from the motion estimator in the west and the DMA in the south. Every macro
+has its pins on one vertical edge, and pairs are mirrored so that their pin edges face a shared 14 um pin channel.
+Macros stand 2 um apart back to back. From west to east:
 
 .. list-table::
    :header-rows: 1
@@ -712,46 +864,56 @@ east:
      - Width (um)
      - Contents and derivation
    * - west strip
-     - 20
-     - ``cand_`` and ``res_`` port registers, skid buffers, dispatch and result select
+     - 32.5
+     - the rest of the core width, for the ``cand_`` and ``res_`` port registers and dispatch
    * - CTU block
      - 80.5
-     - 8 CTU macros in two columns of four, mirrored to face one 14 um pin channel:
-       ``2 x 33.25 + 14``. Height ``4 x 46.8 + 3 x 2 = 193`` um
+     - 8 CTU macros in two columns of four facing one 14 um pin channel: ``2 x 33.25 + 14``. Buffer 0 is the west
+       column. Height ``4 x 46.8 + 3 x 2 = 193.2`` um, centred on the core's height. The upper two macros of each
+       column are flipped against the lower two, so all their pins lie toward the central channel
+   * - gap
+     - 2
+     -
    * - window rows
-     - 196
-     - L0 row above and L1 row below a central channel of about 70 um. Each row is four mirrored pairs around
-       14 um pin channels, pairs 2 um apart: ``4 x (2 x 16.72 + 14) + 3 x 2 = 195.8``. Height
-       ``84 + 70 + 84 = 238`` um
+     - 195.8
+     - L0 row above and L1 row below a central channel. Each row is four mirrored pairs around 14 um pin channels,
+       pairs 2 um apart: ``4 x (2 x 16.72 + 14) + 3 x 2 = 195.76``. Bank ``b`` of both lists sits at the same
+       ``x``, banks ``2p`` and ``2p + 1`` share the channel of pair ``p``, and the L1 row is flipped to bring its
+       read data pins next to the central channel. The rows stand 10 um from the north and south edges, so the
+       central channel is ``259.2 - 2 x 84 - 2 x 10 = 71.2`` um high
+   * - gap
+     - 2
+     -
    * - stats block
      - 78.2
-     - 12 statistics macros in three columns of four with two 14 um pin channels: ``3 x 16.72 + 2 x 14``.
-       Height ``4 x 42 + 3 x 2 = 174`` um, in the south-east below the keep-out
+     - 12 statistics macros in three columns of four with two 14 um pin channels: ``3 x 16.72 + 2 x 14``. Columns
+       by memory (even regions, odd regions, histogram), rows by slot with slot 0 at the foot, 10 um above the
+       south edge. Height ``4 x 42 + 3 x 2 = 174`` um, so the block ends about 50 um below the keep-out
    * - total
-     - 375
-     - of a core about 387 um wide, leaving about 12 um for gaps between the blocks
+     - 390.96
+     - the core width
 
-The central channel holds the grant, the crossbar, the aligners and the engines, each engine between the pin
-channels it reads most. The bank output registers sit in the pin channels next to their macros. The crossbar
-stages are placed so that no stage crosses more than half a row. The first stage selects within the banks 0 to 3
-or 4 to 7 of a list, and the second picks between the halves. The statistics and solver logic sit beside the
-statistics macros above the ``pic_`` pins. The AHB slave and the register file sit above the statistics block
-under the north edge, with the ``ahb_`` pins.
+The floorplan script finds the macros by master and instance name and fails if the west strip drops below 20 um
+or the central channel below 60 um. No region or fence binds the logic. In run 01 the placer has put most of it in
+the central channel between the window rows and in the pin channels, with the port logic in the west strip. The
+first crossbar stage selects within one half of a bank row, so no
+stage has to reach across a whole row.
 
 A window pin channel carries the nets of its two banks, ``2 x (128 + 128 + 8 + 3) = 534``. At 14 um it has 388
 vertical tracks on M3, 291 on M5 and 218 on M7, about 850 usable after pin access. The CTU channel serves eight
-macros of 521 signal pins each, so most of its nets leave across the macros on M5 to M7. The first floorplan run
-must confirm that channel.
+macros of 521 signal pins each, so most of its nets leave across the macros on M5 to M7. No run has routed the
+design yet, so neither channel's track demand is confirmed.
 
 Macros are never rotated by 90 degrees, since their M4 pins and power straps would then run across the layer's
-preferred direction. They are only mirrored about the vertical axis to face their pin channel.
+preferred direction. They are only mirrored to face their pin channel, and the floorplan check confirms that none
+is turned.
 
 Keep-out, pins and layers
 -------------------------
 
-A 25 x 25 um keep-out at the north-east corner of the core is reserved for the die's thermal and process monitor.
-It gets a placement blockage and routing blockages on M1 to M4. No macro, macro pin channel or pin lies within
-10 um of it.
+A 25 x 25 um keep-out at the north-east corner of the die is reserved for the die's thermal and process monitor.
+It gets a placement blockage and routing obstructions on M1 to M4, and the cell rows stop one row and two sites
+short of it. No macro or pin lies within 10 um of it.
 
 .. list-table::
    :header-rows: 1
@@ -761,52 +923,53 @@ It gets a placement blockage and routing blockages on M1 to M4. No macro, macro 
      - Pins
      - Count
    * - west
-     - ``cand_``, ``res_``
+     - ``cand_`` in the upper half, ``res_`` in the lower half, on M4
      - 132
    * - south
-     - ``pic_``, ``win_``, with ``clk`` and ``rst_n`` at the centre
+     - ``win_`` under the CTU block and the western window banks, ``clk`` and ``rst_n`` at the centre, ``pic_``
+       under the statistics block, on M5
      - 228
    * - north
-     - ``ahb_`` with ``hclk`` and ``hresetn`` east of the centre, ``scan_`` west of the centre, all clear of the
-       keep-out
+     - ``scan_`` west of the centre, ``hclk`` and ``hresetn`` just east of it, then ``ahb_`` up to 35 um from the
+       east edge, on M5
      - 129
    * - east
      - none
      - 0
 
-Signals route on M1 to M7. M8 and M9 carry power only and are fed from above. Since the macro obstructions stop
+Signals route on M2 to M7. M8 and M9 carry power only and are fed from above. Since the macro obstructions stop
 at M4, M5 to M7 route over the macros.
 
-Spare cells are placed as islands from the first layout, one next to the engines' drop compares and threshold
-registers, one next to the central grant, and a few across the rest. Spare flops hang on existing clock-gate
-leaves and scan chains, so both ECOs fit within 300 changed instances without touching the clock tree.
+Spare cells are planned as islands, one next to the engines' drop compares and threshold registers, one next to
+the central grant, and a few across the rest, with spare flops on existing clock-gate leaves and scan chains, so
+that both ECOs fit within 300 changed instances without touching the clock tree. Run 01 has none yet.
 
 
 Power grid
 ==========
 
-The grid has M1 and M2 rails along the cell rows, M5 and M6 straps over the core, a macro grid that joins the
-macros' M4 power straps from M5 and M6, and M7, M8 and M9 straps, with M8 and M9 fed from above. The static IR
-drop must stay within 3 % of the supply on each rail. The design is a single level, so the whole 3 % belongs to
-it.
+The grid has M1 and M2 rails along the cell rows, M5 and M6 straps over the core, a macro grid of M5 straps that
+picks up the macros' M4 power straps and meets the core's M6 straps, and M7, M8 and M9 straps, with M8 and M9 fed
+from above. The static IR drop must stay within 3 % of the supply on each rail. The design is a single level, so
+the whole 3 % belongs to it.
 
 For the analysis each ``fakeram_256x128`` draws 4 mW and every other macro 2.5 mW. The 36 macros then draw
 ``16 x 4 + 20 x 2.5 = 114`` mW, about 163 mA at 0.7 V. The densest macro load is the statistics block, 30 mW
 over 78 x 174 um (about 2.2 uW/um2), ahead of a window row with 32 mW over 196 x 84 um (about 1.9 uW/um2), so
 that block sets the pitch of the macro grid. Cell power comes from the activity of the sustained workload run.
 The strap widths and pitches are set in the power-grid script and held to the limit by the sign-off IR
-analysis.
+analysis, which has not been run yet.
 
 
 Clock tree
 ==========
 
-The ``clk`` tree is built from the pin at the south centre, first over the registers and clock-gate leaves, with
-a bounded skew. The SRAM clock pins are then hung on that tree. Port budgets count from the mean clock arrival at
-the registers, so the tree's latency does not eat them, but every register on a port path must lie within about
-30 ps of that mean. The port registers of each link are therefore balanced to the mean, and our own script
-reports their spread. The ``hclk`` tree is small, from the north edge east of the centre, and serves only the AHB
-slave and its half of the crossing.
+The ``clk`` tree is to be built from the pin at the south centre, first over the registers and clock-gate leaves,
+with a bounded skew. The SRAM clock pins are then hung on that tree. Port budgets count from the mean clock
+arrival at the registers, so the tree's latency does not eat them, but every register on a port path must lie
+within about 30 ps of that mean. The port registers of each link are therefore balanced to the mean, and our own
+script reports their spread. The ``hclk`` tree is small, from the north edge east of the centre, and serves only
+the AHB slave and its half of the crossing. Run 01 stopped after placement, with ideal clocks.
 
 
 ECOs
