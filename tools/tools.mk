@@ -22,3 +22,10 @@ layout_settings = "$(shell $(LAYOUT) -version)"
 # Cell count by unit from the kept-hierarchy report: variants of a module (name$1, ...) add up.
 count_units = awk '/^=== / {unit = $$2; sub(/\$$.*/, "", unit)} / cells$$/ && unit != "" && unit != "design" {count[unit] += $$1; area[unit] += $$2; unit = ""} \
   END {for (name in count) {printf "%-20s %8d %10.1f\n", name, count[name], area[name]; total += count[name]} printf "%-20s %8d\n", "total", total}'
+
+# The four tools must be on PATH
+.PHONY: tools-check
+tools-check:
+	@for tool in gatesyn laypnr poppy eqcheck; do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
