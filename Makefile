@@ -98,3 +98,4 @@ $(BUILD)/%.png: flow/image.tcl
 # Floorplan and scan targets
 check-floorplan: $(BUILD)/3_place.odb
 	$(OPENROAD) -python -exit -no_splash flow/check_floorplan.py $(BUILD)/3_place.def $(FLOORPLAN_PLAN)/plan.json
+include checks.mk
