@@ -271,6 +271,9 @@ def conflicts_case():
 
     # Engines on rows four or eight apart in the same window columns meet in one bank at different
     # addresses. A refused engine then falls in step with the next one and shares its CTU read.
+    # The pairs go by falling cost, so none is dropped and the refused cycles of the last one to
+    # finish delay the result.
+    block = (0, 3, 3)
     found = None
     for _ in range(4000):
         x0, y0 = rng.randrange(20, 150), rng.randrange(0, 80)
@@ -278,18 +281,58 @@ def conflicts_case():
         rows0 = [0] + [rng.choice((0, 4, 8)) for _ in range(3)]
         rows1 = [0] + [rng.choice((0, 4, 8)) for _ in range(3)]
         vectors = [(x0, y0 + a, x1, y1 + b) for a, b in zip(rows0, rows1)]
-        trial = model.run(make_round(vectors, 0, 1, 0x33, (0, 3, 3)))
+        costs = [model.costs(wm.Candidate(*v, 0, 0, *block))[-1] for v in vectors]
+        vectors = [v for _, v in sorted(zip(costs, vectors), key=lambda entry: -entry[0])]
+        trial = model.run(make_round(vectors, 0, 1, 0x33, block))
         ctu_shared = [cycle for cycle, macro in trial.shared_reads if macro[0] == "CTU"]
-        if sum(trial.refusals) >= 4 and ctu_shared:
+        last = max(trial.pairs, key=lambda pair: pair.ended)
+        if (sum(trial.refusals) >= 4 and ctu_shared and trial.rounds[0].completed == 4
+                and last.refusals >= 2 and trial.rounds[0].present - trial.pairs[0].accept > 48):
             found = vectors
             break
     assert found, "no conflicting round found"
-    third = make_round(found, 0, 1, 0x33, (0, 3, 3), gaps=[64, 0, 0, 0])
+    third = make_round(found, 0, 1, 0x33, block, gaps=[64, 0, 0, 0])
 
-    trace, _ = write_candidate_case("conflicts", beats, weights, first + second + third)
+    # The mirrored round again right behind it, so the refused cycles also delay its acceptance
+    fourth = make_round(mirrored, 1, 1, 0x34, (1, 0, 0))
+
+    # A round of three on engines 0 to 2 and a lone pair of the other context on engine 3 read
+    # one CTU buffer two block columns apart. Engine 3 starts four positions behind engine 0, so
+    # it meets the others on its CTU macro at other rows and is refused. This is done once for
+    # each CTU macro. The pair that engine 3 meets holds the best of its round, so a wrong read in
+    # that cycle shows in the result. Its block is in the top block row and that of engine 3 in
+    # the bottom one, so the two CTU addresses have no bit in common that could hide one behind
+    # the other.
+    ctu_rounds = []
+    for macro in range(2 * wm.CTU_MACROS):
+        buffer, column = divmod(macro, wm.CTU_MACROS)
+        shared_block = (buffer, (column + 2) % wm.CTU_MACROS, 0)
+        lone_block = (buffer, column, 3)
+        for _ in range(2000):
+            vectors = [shifted(Scene.truth(shared_block), tuple(rng.randint(-3, 3) for _ in range(4)))
+                       for _ in range(3)]
+            lone = shifted(Scene.truth(lone_block), tuple(rng.randint(-3, 3) for _ in range(4)))
+            stream = (make_round(vectors, 0, 1, 0x50 + 2 * macro, shared_block)
+                      + make_round([lone], 1, 1, 0x51 + 2 * macro, lone_block))
+            trial = model.run(stream)
+            best = trial.rounds[0].best[2].engine
+            if trial.pairs[3].engine == 3 and (3, macro, best) in {entry[1:] for entry in trial.ctu_clashes}:
+                ctu_rounds += stream
+                break
+        else:
+            sys.exit(f"conflicts: no CTU clash of engine 3 on CTU macro {macro}")
+        ctu_rounds[-4] = (96, ctu_rounds[-4][1])
+
+    stream = first + second + third + fourth + ctu_rounds
+    trace, _ = write_candidate_case("conflicts", beats, weights, stream)
+    met = {(index, other) for _, engine, index, other in trace.ctu_clashes if engine == 3}
+    for macro, rnd in enumerate(trace.rounds[-4 * wm.CTU_MACROS::2]):
+        assert rnd.size == 3 and (macro, rnd.best[2].engine) in met
+    base = trace.pairs[0].accept
     for rnd in trace.rounds:
-        print(f"conflicts: round tag {rnd.last.cand.tag:#04x} refused cycles per pair "
-              f"{[pair.refusals for pair in rnd.pairs]}, latency {rnd.present - rnd.pairs[0].accept}")
+        print(f"conflicts: round tag {rnd.last.cand.tag:#04x} accepted {[pair.accept - base for pair in rnd.pairs]} "
+              f"refused cycles per pair {[pair.refusals for pair in rnd.pairs]}, "
+              f"latency {rnd.present - rnd.pairs[0].accept}")
 
 
 # Order: out-of-order finishing and a tie that no arbitration order changes
@@ -355,11 +398,39 @@ def order_case():
     assert found, "no tie round found"
     second = make_round(found, 1, 1, 0x42, tie_block, gaps=[64, 0, 0, 0])
 
-    trace, _ = write_candidate_case("order", beats, weights, first + second)
+    # A lone pair holds engine 0, so a tied round of three runs on engines 1 to 3. The lone pair
+    # refuses the first two tied pairs often enough that the third, on engine 3, finishes first.
+    # The best then passes on equal cost to pairs accepted earlier. The two rounds run twice,
+    # with the contexts swapped.
+    found = None
+    for _ in range(20000):
+        lone = (rng.randrange(177), rng.randrange(113), rng.randrange(177), rng.randrange(113))
+        tied = [(rng.randrange(177), 80 + rng.randrange(33), rng.randrange(177), 80 + rng.randrange(33))
+                for _ in range(3)]
+        if len(set(tied)) < 3:
+            continue
+        stream = make_round([lone], 0, 1, 0x43, (0, 2, 1)) + make_round(tied, 1, 1, 0x44, tie_block)
+        pairs = model.run(stream).pairs[1:]
+        assert len({pair.cost for pair in pairs}) == 1
+        if ([pair.engine for pair in pairs] == [1, 2, 3] and all(pair.finished is not None for pair in pairs)
+                and pairs[2].finished < min(pairs[0].finished, pairs[1].finished)):
+            found = (lone, tied)
+            break
+    assert found, "no round found that finishes on engine 3 first"
+    third = []
+    for ctx in (0, 1):
+        third += make_round([found[0]], ctx, 1, 0x43 + 2 * ctx, (0, 2, 1), gaps=[64])
+        third += make_round(found[1], 1 - ctx, 1, 0x44 + 2 * ctx, tie_block)
+
+    trace, _ = write_candidate_case("order", beats, weights, first + second + third)
+    for rnd in trace.rounds[-3::2]:
+        tied = rnd.pairs
+        assert [pair.engine for pair in tied] == [1, 2, 3] and tied[2].finished < min(p.finished for p in tied[:2])
     for rnd in trace.rounds:
         ends = [pair.ended - rnd.pairs[0].accept for pair in rnd.pairs]
         print(f"order: round tag {rnd.last.cand.tag:#04x} costs {[p.cost for p in rnd.pairs]} "
-              f"end cycles {ends}, best candidate {rnd.best[2].index}, refused {[p.refusals for p in rnd.pairs]}")
+              f"end cycles {ends}, engines {[p.engine for p in rnd.pairs]}, best candidate {rnd.best[2].index}, "
+              f"refused {[p.refusals for p in rnd.pairs]}")
 
 
 # Contexts: two contexts, early drops, first_block, rounds of one to four

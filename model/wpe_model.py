@@ -386,6 +386,7 @@ class Trace:
         self.rounds = []
         self.refusals = []
         self.shared_reads = []
+        self.ctu_clashes = []
 
     def accept_times(self):
         return [pair.accept for pair in self.pairs]
@@ -510,6 +511,12 @@ class BlockModel:
                     requests[index] = position_reads(engine.current.cand, engine.current.position)
             granted, shared = grant(requests, self.priority(cycle), self.writes.get(cycle, ()))
             trace.shared_reads.extend((cycle, macro) for macro in shared)
+            for index in set(requests) - granted:
+                for macro, addr in requests[index]:
+                    for engine in granted:
+                        if macro[0] == "CTU" and any(other == macro and other_addr != addr
+                                                     for other, other_addr in requests[engine]):
+                            trace.ctu_clashes.append((cycle, index, macro[1], engine))
             for index in requests:
                 pair = engines[index].current
                 if index in granted:

@@ -187,6 +187,7 @@ module wpe_tb;
     .ahb_hreadyout (ahb_hreadyout),
     .ahb_hresp     (ahb_hresp),
     .ahb_hrdata    (ahb_hrdata),
+    .scan_mode     (scan_mode),
     .scan_out      (scan_out)
   );
 
@@ -601,7 +602,8 @@ module wpe_tb;
         if (picture > 0)
           wait_status_clear(STATUS_STATS_BUSY, 4000, "statistics");
         if (picture < picreg_count)
-          reg_write(picreg_mem[1 + picture][43:32], picreg_mem[1 + picture][31:0]);
+          reg_write(picreg_mem[1 + picture][43:32],
+                    picture_slot < 0 ? picreg_mem[1 + picture][31:0] : 32'(picture_slot));
         picture++;
         @(negedge clk);
       end
@@ -625,7 +627,26 @@ module wpe_tb;
     pic_sof = 1'b0;
   endtask
 
+  // res_ready can first be held low for res_fill_cycles, long enough for the result queue to
+  // fill. The queue then holds four results, which leave on consecutive cycles.
+  int res_fill_cycles = 0;
+
   task automatic drive_res_ready();
+    int taken;
+
+    if (res_fill_cycles > 0) begin
+      res_ready = 1'b0;
+      repeat (res_fill_cycles)
+        @(negedge clk);
+      res_ready = 1'b1;
+      taken = 0;
+      @(posedge clk);
+      while (res_valid === 1'b1 && taken < 8 && !links_abort) begin
+        taken++;
+        @(posedge clk);
+      end
+      check(RESULTS, taken == 4, $sformatf("%0d results left back to back from a full result queue", taken));
+    end
     while (!results_complete() && !links_abort) begin
       @(negedge clk);
       res_ready = random_below(100) >= res_stall_percent;
@@ -798,9 +819,10 @@ module wpe_tb;
       reg_write(solve_mem[1 + i][43:32], solve_mem[1 + i][31:0]);
   endtask
 
-  task automatic check_registers(input string name);
+  task automatic check_registers(input string name, input logic [31:0] status_mask = '1);
     for (int i = 0; i < regs_count; i++)
-      reg_expect(regs_mem[1 + i][43:32], regs_mem[1 + i][31:0], REGS, {name, " final value"});
+      reg_expect(regs_mem[1 + i][43:32], regs_mem[1 + i][31:0], REGS, {name, " final value"},
+                 regs_mem[1 + i][43:32] == ADDR_STATUS ? status_mask : '1);
   endtask
 
   task automatic wait_status_clear(input logic [31:0] bits, input int limit_reads, input string what);
@@ -816,7 +838,17 @@ module wpe_tb;
                                                   status_reads, status));
   endtask
 
-  // Statistics read-back, several words to one transfer list
+  // Pictures go to the slots of picreg.hex, or all to picture_slot where it is set
+  int picture_slot = -1;
+
+  function automatic int stats_macro(input logic [79:0] entry);
+    if (picture_slot < 0)
+      return int'(entry[79:76]);
+    return 3 * picture_slot + int'(entry[79:76]) % 3;
+  endfunction
+
+  // Statistics read-back, several words to one transfer list. Every histogram word is read,
+  // and every stride-th word of the regions.
   task automatic check_stats_words(input int stride);
     logic [79:0] entry;
     int          macro;
@@ -830,18 +862,20 @@ module wpe_tb;
       count = 0;
       while (count < 21 && next < stats_count) begin
         entry = stats_mem[1 + next];
-        macro = int'(entry[79:76]);
-        u_ahb.add(ADDR_STATS_ADDR, 1'b1, ((macro / 3) << 12) | ((macro % 3) << 8) | int'(entry[71:64]));
-        u_ahb.add(ADDR_STATS_LO, 1'b0, '0);
-        u_ahb.add(ADDR_STATS_HI, 1'b0, '0);
-        batch[count] = next;
-        count++;
-        next += stride;
+        macro = stats_macro(entry);
+        if (next % stride == 0 || macro % 3 == 2) begin
+          u_ahb.add(ADDR_STATS_ADDR, 1'b1, ((macro / 3) << 12) | ((macro % 3) << 8) | int'(entry[71:64]));
+          u_ahb.add(ADDR_STATS_LO, 1'b0, '0);
+          u_ahb.add(ADDR_STATS_HI, 1'b0, '0);
+          batch[count] = next;
+          count++;
+        end
+        next++;
       end
       u_ahb.run();
       for (int b = 0; b < count; b++) begin
         entry = stats_mem[1 + batch[b]];
-        macro = int'(entry[79:76]);
+        macro = stats_macro(entry);
         check(AHB, u_ahb.result(3 * b) == OKAY && u_ahb.result(3 * b + 1) == OKAY
                    && u_ahb.result(3 * b + 2) == OKAY, "statistics read-back without OKAY");
         check(STATS, {u_ahb.list_rdata[3 * b + 2], u_ahb.list_rdata[3 * b + 1]} === entry[63:0],
@@ -1060,8 +1094,9 @@ module wpe_tb;
     end
   endtask
 
-  // Random gaps on every link and res_ready low 40 % of the time. Window words that no
-  // candidate reads are written again during the run, so DMA writes meet engine reads.
+  // Random gaps on every link and res_ready low 40 % of the time, after a first stretch that
+  // fills the result queue. Window words that no candidate reads are written again during the
+  // run, so DMA writes meet engine reads. The picture goes to slot 3, which no other run uses.
   task automatic test_backpressure();
     bit pictures;
 
@@ -1082,6 +1117,8 @@ module wpe_tb;
     cand_gap_max = 6;
     pic_gap_max = 3;
     res_stall_percent = 40;
+    res_fill_cycles = 600;
+    picture_slot = 3;
     results_on = 1'b1;
     links_restart();
     fork
@@ -1131,7 +1168,30 @@ module wpe_tb;
     check_registers(name);
     reg_write(ADDR_STATUS, STATUS_PICTURE_DONE);
     reg_expect(ADDR_STATUS, 32'h0, STATS, "STATUS after picture_done is cleared", STATUS_PICTURE_DONE);
+    if (solve_count > 0)
+      solve_across_reset(name);
     $display("%s: %0d beats, %0d statistics words", name, pic_count, stats_count);
+  endtask
+
+  // A core reset stops a second solve part way. The statistics memories keep their words, so
+  // the same solve after the reset gives the same registers.
+  task automatic solve_across_reset(input string name);
+    apply_solve_writes();
+    repeat (400)
+      @(posedge hclk);
+    reg_expect(ADDR_STATUS, STATUS_SOLVER_BUSY, STATS, "STATUS in the middle of a solve", STATUS_SOLVER_BUSY);
+    core_reset(RESET_CLK_CYCLES, RESET_HCLK_CYCLES);
+    wait_core_seen(20);
+    reg_expect(ADDR_STATUS, 32'h0, RESET, "STATUS after a core reset in a solve");
+    reg_expect(ADDR_DENOM, 32'h0, RESET, "DENOM after a core reset in a solve");
+    reg_expect(ADDR_DMAX, 32'h0, RESET, "DMAX after a core reset in a solve");
+    for (int k = 0; k < 4; k++)
+      reg_expect(ADDR_WEIGHT0 + 12'(4 * k), 32'h0, RESET, "weights after a core reset in a solve");
+    apply_writes();
+    reg_write(ADDR_STATS_SLOT, picreg_mem[picreg_count][31:0]);
+    apply_solve_writes();
+    wait_status_clear(STATUS_SOLVER_BUSY, 4000, "solver after the core reset");
+    check_registers({name, " after a core reset in a solve"}, ~STATUS_PICTURE_DONE);
   endtask
 
   // Register file over AHB
@@ -1140,6 +1200,10 @@ module wpe_tb;
     logic [31:0] rw_mask [9];
     logic [31:0] pattern [4];
     logic [11:0] dead_addr [8];
+    logic [11:0] map_addr [17];
+    logic [9:0]  map_word [17];
+    bit          probed [1024];
+    logic [11:0] address;
     logic [31:0] data;
     int          waits;
 
@@ -1148,6 +1212,12 @@ module wpe_tb;
     rw_mask = '{32'h1FFF_03FF, 32'h01FF_003F, 32'h3, 32'hFFFF, 32'h7, 32'hFFFF, 32'hFFFF, 32'hFFFF, 32'hFFFF};
     pattern = '{32'hFFFF_FFFF, 32'hA5A5_A5A5, 32'h5A5A_5A5A, 32'h0000_0000};
     dead_addr = '{12'h008, 12'h0F0, 12'h0FC, 12'h11C, 12'h140, 12'h200, 12'h7FC, 12'hFFC};
+    map_addr = '{ADDR_ID, ADDR_HSTAT, ADDR_PIC_SIZE, ADDR_REGION, ADDR_STATS_SLOT, ADDR_STATUS, ADDR_RATIO,
+                 ADDR_SOLVE, ADDR_DENOM, ADDR_WEIGHT0, ADDR_WEIGHT0 + 12'h4, ADDR_WEIGHT0 + 12'h8,
+                 ADDR_WEIGHT0 + 12'hC, ADDR_STATS_ADDR, ADDR_STATS_LO, ADDR_STATS_HI, ADDR_DMAX};
+    for (int r = 0; r < 17; r++)
+      map_word[r] = map_addr[r][11:2];
+    probed = '{default: 1'b0};
 
     // Reset values
     reg_expect(ADDR_ID, ID_VALUE, REGS, "reset value");
@@ -1189,6 +1259,23 @@ module wpe_tb;
     end
     for (int r = 0; r < 9; r++)
       reg_expect(rw_addr[r], 32'h0, REGS, "after writes elsewhere");
+
+    // Every address one bit away from a register, with the registers set
+    for (int r = 0; r < 9; r++)
+      reg_write(rw_addr[r], pattern[1]);
+    for (int r = 0; r < 17; r++)
+      for (int b = 2; b < 12; b++) begin
+        address = map_addr[r] ^ (12'h1 << b);
+        if (!(address[11:2] inside {map_word}) && !probed[address[11:2]]) begin
+          probed[address[11:2]] = 1'b1;
+          reg_write(address, 32'hFFFF_FFFF);
+          reg_expect(address, 32'h0, REGS, "address one bit away from a register");
+        end
+      end
+    for (int r = 0; r < 9; r++) begin
+      reg_expect(rw_addr[r], pattern[1] & rw_mask[r], REGS, "after writes one bit away");
+      reg_write(rw_addr[r], 32'h0);
+    end
 
     // Address bits 1:0 are ignored
     reg_expect(ADDR_ID | 12'h2, ID_VALUE, REGS, "unaligned address");
@@ -1535,6 +1622,20 @@ module wpe_tb;
     run_candidates(20000);
     check_case_timing("order after both resets");
 
+    // rst_n with scan_mode high and scan_en low, where it bypasses the synchroniser
+    reg_write(ADDR_RATIO, 32'h0000_4321);
+    @(negedge clk);
+    scan_mode = 1'b1;
+    core_reset(RESET_CLK_CYCLES, RESET_HCLK_CYCLES);
+    repeat (4)
+      @(posedge clk);
+    @(negedge clk);
+    scan_mode = 1'b0;
+    wait_core_seen(20);
+    reg_expect(ADDR_RATIO, RATIO_RESET, RESET, "RATIO after a core reset in scan mode");
+    run_candidates(20000);
+    check_case_timing("order after a core reset in scan mode");
+
     // Core reset starting in each hclk cycle of a write, from two cycles before its
     // address phase to past its end. The write has no effect after the reset either way.
     outcome = "";
@@ -1605,7 +1706,12 @@ module wpe_tb;
     void'($value$plusargs("seed=%d", seed));
     random_state ^= seed * 32'h9E37_79B9;
     $display("test %s, clk period %0.4f ns", test, period_ns);
+
+    // From a random start state the design's own assertions mean nothing until the first reset
+    // has gone through the synchronisers, so they are off until then.
+    $assertoff;
     start_up();
+    $asserton;
     case (test)
       "workload": test_workload();
       "conflicts", "order", "contexts": test_case(test);

@@ -28,6 +28,7 @@ module wpe_tb_monitor #(
   input logic         ahb_hreadyout,
   input logic         ahb_hresp,
   input logic [31:0]  ahb_hrdata,
+  input logic         scan_mode,
   input logic [15:0]  scan_out
 );
   timeunit 1ns;
@@ -47,7 +48,9 @@ module wpe_tb_monitor #(
 
   // Core reset window
   // The reset synchroniser takes two edges each way and the port flop one more, so an
-  // output must read low from the fourth low sample of rst_n to the third high one.
+  // output must read low from the fourth low sample of rst_n to the third high one. In scan
+  // mode the synchroniser passes rst_n straight through, and the window starts at the second
+  // low sample and ends at the first high one.
   int core_low_samples = 0;
   int core_high_samples = 0;
   bit core_was_reset = 1'b0;
@@ -66,9 +69,12 @@ module wpe_tb_monitor #(
     end
   end
 
-  assign core_quiet = (rst_n !== 1'b1 && core_low_samples + 1 >= 4)
-                   || (rst_n === 1'b1 && core_was_reset && core_high_samples + 1 <= 3);
-  assign core_active = rst_n === 1'b1 && core_was_reset && core_high_samples + 1 > 3;
+  int core_delay;
+
+  assign core_delay = scan_mode === 1'b1 ? 1 : 3;
+  assign core_quiet = (rst_n !== 1'b1 && core_low_samples >= core_delay)
+                   || (rst_n === 1'b1 && core_was_reset && core_high_samples < core_delay);
+  assign core_active = rst_n === 1'b1 && core_was_reset && core_high_samples >= core_delay;
 
   always @(posedge clk) begin
     if (core_quiet) begin
@@ -223,9 +229,9 @@ module wpe_tb_monitor #(
     end
   end
 
-  // Scan outputs are gated off in functional mode
+  // Scan outputs are gated off outside scan mode
   always @(posedge clk) begin
-    if (core_active && scan_out !== 16'h0000)
+    if (core_active && scan_mode === 1'b0 && scan_out !== 16'h0000)
       fail(LINK, $sformatf("scan_out is %h in functional mode", scan_out));
   end
 
