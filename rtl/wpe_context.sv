@@ -84,7 +84,9 @@ module wpe_context
     for (int e = 0; e < ENGINES; e++) begin
       winner_cost = winner_cost | ({COST_W{winner[e]}} & finish_cost[e]);
       winner_order = winner_order | ({3{winner[e]}} & finish_order[e]);
-      winner_pair = winner_pair | ({$bits(pair_t){winner[e]}} & table_q[finish_order[e]]);
+      if (finish_order[e] < 3'(ENGINES)) begin
+        winner_pair = winner_pair | ({$bits(pair_t){winner[e]}} & table_q[finish_order[e]]);
+      end
     end
   end
 
@@ -175,7 +177,7 @@ module wpe_context
   always @(posedge clk) begin
     if (rst_n) begin
       assert (!(load && load_first && (active_q || finish != '0)));
-      assert ($onehot0(winner));
+      assert ((winner & (winner - 1'b1)) == '0);
     end
   end
 

@@ -1,12 +1,12 @@
-// Carry-save reduction of ROWS rows to a sum row and a carry row. Results are
-// modulo 2^WIDTH, which is exact whenever the true total fits in WIDTH bits.
+// Carry-save reduction of ROWS rows to OUTPUTS rows. Results are modulo
+// 2^WIDTH, which is exact whenever the true total fits in WIDTH bits.
 module wpe_csa_tree #(
   parameter int ROWS = 8,
+  parameter int OUTPUTS = 2,
   parameter int WIDTH = 16
 ) (
-  input  logic [ROWS-1:0][WIDTH-1:0] rows,
-  output logic [WIDTH-1:0]           sum,
-  output logic [WIDTH-1:0]           carry
+  input  logic [ROWS-1:0][WIDTH-1:0]    rows,
+  output logic [OUTPUTS-1:0][WIDTH-1:0] reduced
 );
 
   function automatic int rows_after(input int count);
@@ -27,7 +27,7 @@ module wpe_csa_tree #(
     int levels;
     count = ROWS;
     levels = 0;
-    while (count > 2) begin
+    while (count > OUTPUTS) begin
       count = rows_after(count);
       levels++;
     end
@@ -66,12 +66,6 @@ module wpe_csa_tree #(
     end
   end
 
-  if (rows_at(LEVELS) == 1) begin : g_single
-    assign sum = level_rows[LEVELS][0];
-    assign carry = '0;
-  end else begin : g_pair
-    assign sum = level_rows[LEVELS][0];
-    assign carry = level_rows[LEVELS][1];
-  end
+  assign reduced = level_rows[LEVELS][OUTPUTS-1:0];
 
 endmodule

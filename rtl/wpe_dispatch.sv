@@ -1,11 +1,10 @@
 // Candidate intake, engine assignment, block contexts and results. The link
-// registers sample cand_data every cycle, and cand_ready is set a cycle ahead
-// only when the candidate it admits can start on an engine with no wait: a
-// round's first candidate needs, for every k below its round size, k+1
-// unreserved engines that finish within k cycles, a context with no result
-// outstanding and room in the result queue. Since the ready flop is set before
-// the data is seen, a first candidate that was not already waiting is admitted
-// only when that holds for any size and either context.
+// registers sample cand_data every cycle, and cand_ready is set a cycle ahead,
+// only when the admitted candidate can start on an engine without waiting.
+// A round's first candidate also needs free engines for its whole round, a
+// context whose previous result is queued, and room in the result queue. We
+// decide before the data is seen, so a fresh first candidate gets in at once
+// only if the rule holds for any round size and either context.
 module wpe_dispatch
   import wpe_pkg::*;
 #(
@@ -86,7 +85,6 @@ module wpe_dispatch
   logic [ENGINES-1:0][5:0]         remaining_next;
   logic [ENGINES-1:0][ENGINES-1:0] free_within;
   logic [ENGINES-1:0]              enough_free;
-  logic [ENGINES:1]                size_fits;
   logic [ENGINES-1:0][2:0]         free_count;
 
   always_comb begin
@@ -104,10 +102,6 @@ module wpe_dispatch
       end
       enough_free[k] = free_count[k] >= 3'(k + 1);
     end
-  end
-
-  for (genvar n = 1; n <= ENGINES; n++) begin : g_size
-    assign size_fits[n] = &enough_free[n-1:0];
   end
 
   // Engine choice for the next accepted candidate: the unreserved engine with
@@ -151,22 +145,26 @@ module wpe_dispatch
   assign room = (owed_q + OWED_W'(starting)) < OWED_W'(RESULT_DEPTH);
 
   // Ready for the next cycle
+  // A round size of 0 is taken as 1 and one above ENGINES as ENGINES.
   logic [2:0] cand_size;
+  logic       cand_engines;
   logic       cand_fits;
   logic       any_fits;
   logic       ready_next;
 
+  assign cand_size = cand_data[F_SIZE_LO +: 3];
+
   always_comb begin
-    cand_size = cand_data[F_SIZE_LO +: 3];
-    if (cand_size == '0) begin
-      cand_size = 3'd1;
-    end else if (cand_size > 3'(ENGINES)) begin
-      cand_size = 3'(ENGINES);
+    cand_engines = 1'b1;
+    for (int k = 0; k < ENGINES; k++) begin
+      if (k == 0 || 3'(k) < cand_size) begin
+        cand_engines = cand_engines & enough_free[k];
+      end
     end
   end
 
-  assign cand_fits = size_fits[cand_size] & ctx_clear[cand_data[F_CTX]] & room;
-  assign any_fits = size_fits[ENGINES] & (&ctx_clear) & room;
+  assign cand_fits = cand_engines & ctx_clear[cand_data[F_CTX]] & room;
+  assign any_fits = (&enough_free) & (&ctx_clear) & room;
 
   always_comb begin
     if (handshake) begin
@@ -338,7 +336,7 @@ module wpe_dispatch
   always @(posedge clk) begin
     if (rst_n) begin
       assert (!handshake || chosen_q != '0);
-      assert ($onehot0(chosen_q));
+      assert ((chosen_q & (chosen_q - 1'b1)) == '0);
       assert (owed_q <= OWED_W'(RESULT_DEPTH));
       assert (!in_valid_q || ((in_order + 3'd1 == round_size) == in_data_q[F_LAST]));
     end

@@ -67,19 +67,22 @@ module wpe_engine
 
   typedef struct packed {
     logic [DIGITS-1:0] one;
-    logic [DIGITS-1:0] two;
+    logic [DIGITS-2:0] two;
     logic [DIGITS-1:0] negative;
   } booth_t;
 
-  // Radix-4 Booth digits of a 9-bit signed weight
+  // Radix-4 Booth digits of a 9-bit signed weight. The top digit sees the
+  // sign bit twice, so it is never +-2 and has no two flag.
   function automatic booth_t booth_encode(input logic [8:0] weight);
     booth_t digits;
     logic [10:0] bits;
     bits = {weight[8], weight, 1'b0};
     for (int i = 0; i < DIGITS; i++) begin
       digits.one[i] = bits[2*i+1] ^ bits[2*i];
-      digits.two[i] = (bits[2*i+2] & ~bits[2*i+1] & ~bits[2*i]) | (~bits[2*i+2] & bits[2*i+1] & bits[2*i]);
       digits.negative[i] = bits[2*i+2];
+    end
+    for (int i = 0; i < DIGITS - 1; i++) begin
+      digits.two[i] = (bits[2*i+2] & ~bits[2*i+1] & ~bits[2*i]) | (~bits[2*i+2] & bits[2*i+1] & bits[2*i]);
     end
     return digits;
   endfunction
@@ -141,7 +144,6 @@ module wpe_engine
   logic       new_tag;
 
   assign new_tag = ~tag_q;
-  assign start = next_valid_q & (~issuing | (grant & last_position) | stop);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -163,8 +165,9 @@ module wpe_engine
     .clk           (clk),
     .rst_n         (rst_n),
     .scan_en       (scan_en),
-    .start         (start),
+    .next_valid    (next_valid_q),
     .stop          (stop),
+    .start         (start),
     .start_y       (next_y_q),
     .start_column  (next_column_q),
     .start_offset  (next_offset_q),
@@ -261,7 +264,9 @@ module wpe_engine
   end
 
   // Weights for the multiply, a cycle ahead of the data
-  booth_t [1:0]       multiply_booth_q;
+  // The Booth flags are held twice, once per four samples, because each one
+  // selects eleven bits in every sample it serves.
+  booth_t [1:0][1:0]  multiply_booth_q;
   logic [VALUE_W-1:0] multiply_bias_q;
   logic [2:0]         multiply_denom_q;
   logic               weight_clk;
@@ -274,7 +279,8 @@ module wpe_engine
   );
 
   always_ff @(posedge weight_clk) begin
-    multiply_booth_q <= slot_booth_q[item_tag[4]];
+    multiply_booth_q[0] <= slot_booth_q[item_tag[4]];
+    multiply_booth_q[1] <= slot_booth_q[item_tag[4]];
     multiply_bias_q <= slot_bias_q[item_tag[4]];
     multiply_denom_q <= slot_denom_q[item_tag[4]];
   end
@@ -283,7 +289,7 @@ module wpe_engine
   logic [7:0][VALUE_W-1:0]  product_sum;
   logic [7:0][VALUE_W-1:0]  product_carry;
   logic [7:0][VALUE_W-1:0]  product_sum_q;
-  logic [7:0][VALUE_W-1:0]  product_carry_q;
+  logic [7:0][VALUE_W-1:2]  product_carry_q;
   logic [2:0]               denom_q;
   logic [RUN_W-1:0]         current_next;
   logic [RUN_W-1:0]         current_q;
@@ -294,9 +300,9 @@ module wpe_engine
   for (genvar j = 0; j < 8; j++) begin : g_multiply
     wpe_weight_mul u_weight_mul (
       .sample         ({rd_l1[j*SAMPLE_W +: SAMPLE_W], rd_l0[j*SAMPLE_W +: SAMPLE_W]}),
-      .booth_one      ({multiply_booth_q[1].one, multiply_booth_q[0].one}),
-      .booth_two      ({multiply_booth_q[1].two, multiply_booth_q[0].two}),
-      .booth_negative ({multiply_booth_q[1].negative, multiply_booth_q[0].negative}),
+      .booth_one      ({multiply_booth_q[j/4][1].one, multiply_booth_q[j/4][0].one}),
+      .booth_two      ({multiply_booth_q[j/4][1].two, multiply_booth_q[j/4][0].two}),
+      .booth_negative ({multiply_booth_q[j/4][1].negative, multiply_booth_q[j/4][0].negative}),
       .bias           (multiply_bias_q),
       .sum            (product_sum[j]),
       .carry          (product_carry[j])
@@ -320,9 +326,12 @@ module wpe_engine
     .gated_clk   (ctu_clk)
   );
 
+  // The two lowest bits of a carry row out of these trees are always zero
   always_ff @(posedge multiply_clk) begin
     product_sum_q <= product_sum;
-    product_carry_q <= product_carry;
+    for (int j = 0; j < 8; j++) begin
+      product_carry_q[j] <= product_carry[j][VALUE_W-1:2];
+    end
     denom_q <= multiply_denom_q;
     current_q <= current_next;
   end
@@ -342,7 +351,7 @@ module wpe_engine
     logic [VALUE_W-2:0] shifted;
 
     // Only a non-negative value is shifted, so a logical shift will do
-    assign value = product_sum_q[j] + product_carry_q[j];
+    assign value = product_sum_q[j] + {product_carry_q[j], 2'b00};
     assign shifted = value[VALUE_W-2:0] >> (4'(denom_q) + 4'd1);
 
     always_comb begin
@@ -369,19 +378,18 @@ module wpe_engine
   end
 
   // Absolute differences and partial sums
-  logic [SUM_W-1:0] partial_sum;
-  logic [SUM_W-1:0] partial_carry;
-  logic [3:0]       negatives;
-  logic [SUM_W-1:0] partial_sum_q;
-  logic [SUM_W-1:0] partial_carry_q;
-  logic [3:0]       negatives_q;
-  logic             difference_clk;
+  logic [2:0][SUM_W-1:0] partial;
+  logic [3:0]            negatives;
+  logic [10:0]           partial_0_q;
+  logic [11:1]           partial_1_q;
+  logic [10:1]           partial_2_q;
+  logic [3:0]            negatives_q;
+  logic                  difference_clk;
 
   wpe_sad_tree u_sad_tree (
     .predicted (predicted_q),
     .current   (current_round_q),
-    .sum       (partial_sum),
-    .carry     (partial_carry),
+    .rows      (partial),
     .negatives (negatives)
   );
 
@@ -392,29 +400,59 @@ module wpe_engine
     .gated_clk   (difference_clk)
   );
 
+  // Eight values below 1024 leave these three rows narrower than the tree's
+  // width, and the carry rows end in a zero; only the live bits are kept.
   always_ff @(posedge difference_clk) begin
-    partial_sum_q <= partial_sum;
-    partial_carry_q <= partial_carry;
+    partial_0_q <= partial[0][10:0];
+    partial_1_q <= partial[1][11:1];
+    partial_2_q <= partial[2][10:1];
     negatives_q <= negatives;
   end
 
   // Running cost, the one-cycle loop
-  logic [1:0]        live_q;
-  logic              accumulate;
-  logic [COST_W-1:0] cost_base;
-  logic [COST_W-1:0] cost_q;
-  logic              compare_valid_q;
-  logic              compare_tag_q;
-  logic              compare_last_q;
-  logic              compare_ctx_q;
-  logic [2:0]        compare_order_q;
+  // The partial rows are compressed first and the cost enters at the last
+  // carry-save level, so the loop itself is one CSA and one 18-bit adder.
+  logic [1:0]             live_q;
+  logic                   accumulate;
+  logic [COST_W-1:0]      cost_base;
+  logic [COST_W-1:0]      cost_q;
+  logic [3:0][COST_W-1:0] position_rows;
+  logic [1:0][COST_W-1:0] position_sum;
+  logic [1:0][COST_W-1:0] cost_rows;
+  logic                   compare_valid_q;
+  logic                   compare_tag_q;
+  logic                   compare_last_q;
+  logic                   compare_ctx_q;
+  logic [2:0]             compare_order_q;
+
+  assign position_rows = {COST_W'(negatives_q), COST_W'({partial_2_q, 1'b0}), COST_W'({partial_1_q, 1'b0}),
+                          COST_W'(partial_0_q)};
+
+  wpe_csa_tree #(
+    .ROWS    (4),
+    .OUTPUTS (2),
+    .WIDTH   (COST_W)
+  ) u_position_tree (
+    .rows    (position_rows),
+    .reduced (position_sum)
+  );
 
   assign accumulate = item_valid[8] & live_q[item_tag[8]];
   assign cost_base = item_first[8] ? '0 : cost_q;
 
+  wpe_csa #(
+    .WIDTH (COST_W)
+  ) u_cost_csa (
+    .a     (position_sum[0]),
+    .b     (position_sum[1]),
+    .c     (cost_base),
+    .sum   (cost_rows[0]),
+    .carry (cost_rows[1])
+  );
+
   always_ff @(posedge clk) begin
     if (accumulate) begin
-      cost_q <= cost_base + COST_W'(partial_sum_q) + COST_W'(partial_carry_q) + COST_W'(negatives_q);
+      cost_q <= cost_rows[0] + cost_rows[1];
     end
     compare_tag_q <= item_tag[8];
     compare_last_q <= item_last[8];
@@ -426,11 +464,14 @@ module wpe_engine
   logic alive;
   logic over;
 
+  logic issuing_compared;
+
   assign alive = compare_valid_q & live_q[compare_tag_q];
+  assign issuing_compared = alive & issuing & (compare_tag_q == tag_q);
   assign over = cost_q > threshold[compare_ctx_q];
   assign drop = alive & over;
   assign finish = alive & compare_last_q & ~over;
-  assign stop = drop & issuing & (compare_tag_q == tag_q);
+  assign stop = issuing_compared & over;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -466,6 +507,11 @@ module wpe_engine
       assert (!(assign_valid && next_valid_q));
       assert (rd_valid == item_valid[5]);
       assert (rd_ctu_valid == (item_valid[5] && item_even[5]));
+      for (int j = 0; j < 8; j++) begin
+        assert (!item_valid[5] || product_carry[j][1:0] == '0);
+      end
+      assert (!item_valid[7] || (partial[0][12:11] == '0 && partial[1][12] == 1'b0 && partial[1][0] == 1'b0
+                                 && partial[2][12:11] == '0 && partial[2][0] == 1'b0));
       assert (!(start && (live_q[new_tag] || (compare_valid_q && compare_tag_q == new_tag))));
     end
   end

@@ -11,8 +11,9 @@ module wpe_engine_address
   input  logic                       scan_en,
 
   // Pair control
-  input  logic                       start,
+  input  logic                       next_valid,
   input  logic                       stop,
+  output logic                       start,
   input  logic [1:0][6:0]            start_y,
   input  logic [1:0][3:0]            start_column,
   input  logic [1:0][3:0]            start_offset,
@@ -51,7 +52,8 @@ module wpe_engine_address
   typedef struct packed {
     logic                       second;
     logic [1:0][2:0]            bank;
-    logic [1:0][WIN_ADDR_W-1:0] addr;
+    logic [6:0]                 row;
+    logic [1:0]                 column_high;
     logic [3:0]                 offset;
   } list_request_t;
 
@@ -85,8 +87,8 @@ module wpe_engine_address
     request.second = plan.second[half];
     request.bank[0] = plan.column[half][2:0] + {row[1:0], 1'b0};
     request.bank[1] = request.bank[0] + 3'd1;
-    request.addr[0] = {row, plan.column[half][3]};
-    request.addr[1] = {row, plan.column_next_high[half]};
+    request.row = row;
+    request.column_high = {plan.column_next_high[half], plan.column[half][3]};
     request.offset = plan.offset[half];
     return request;
   endfunction
@@ -118,14 +120,34 @@ module wpe_engine_address
   end
 
   // Request of the following position
-  logic [4:0]          position_q;
+  typedef struct packed {
+    logic                            valid;
+    logic [1:0]                      second;
+    logic                            ctu_valid;
+    logic [5:0]                      remaining;
+    logic [4:0]                      position;
+    logic [1:0][1:0][2:0]            bank;
+    logic [1:0][6:0]                 row;
+    logic [1:0][1:0]                 column_high;
+    logic [1:0][3:0]                 offset;
+    logic [2:0]                      ctu_macro;
+    logic [CTU_ADDR_W-1:0]           ctu_addr;
+  } request_state_t;
+
+  request_state_t      state_q;
+  request_state_t      first_state;
+  request_state_t      following_state;
+  request_state_t      idle_state;
+  request_state_t      granted_state;
+  request_state_t      held_state;
+  request_state_t      state_next;
   logic [4:0]          following;
   logic [3:0]          row_in_block;
   logic                half;
   list_request_t [1:0] following_request;
   list_request_t [1:0] first_request;
 
-  assign following = position_q + 5'd1;
+  assign following = state_q.position + 5'd1;
   assign row_in_block = following[4:1];
   assign half = following[0];
 
@@ -134,85 +156,123 @@ module wpe_engine_address
     assign first_request[list] = request_list(start_plan[list], 4'd0, 1'b0);
   end
 
-  // Request registers
-  logic [1:0][1:0][2:0]            bank_q;
-  logic [1:0][1:0][WIN_ADDR_W-1:0] addr_q;
-  logic [1:0][3:0]                 offset_q;
-  logic [2:0]            ctu_macro_q;
-  logic [CTU_ADDR_W-1:0] ctu_addr_q;
-  logic                  valid_q;
-  logic [1:0][1:0]       word_valid_q;
-  logic                  ctu_valid_q;
-  logic [5:0]            remaining_q;
-  logic                  advance;
-
-  assign advance = valid_q & grant;
-  assign last_position = position_q == 5'd31;
-
-  always_ff @(posedge clk) begin
-    if (start) begin
-      for (int list = 0; list < 2; list++) begin
-        bank_q[list] <= first_request[list].bank;
-        addr_q[list] <= first_request[list].addr;
-        offset_q[list] <= first_request[list].offset;
-      end
-      ctu_macro_q <= {start_ctu_buf, start_bx};
-      ctu_addr_q <= {start_by, 4'd0};
-      position_q <= 5'd0;
-    end else if (advance && !last_position) begin
-      for (int list = 0; list < 2; list++) begin
-        bank_q[list] <= following_request[list].bank;
-        addr_q[list] <= following_request[list].addr;
-        offset_q[list] <= following_request[list].offset;
-      end
-      ctu_macro_q <= {ctu_buf_q, bx_q + row_in_block[1:0]};
-      ctu_addr_q <= {by_q, row_in_block};
-      position_q <= following;
+  always_comb begin
+    first_state.valid = 1'b1;
+    first_state.ctu_valid = 1'b1;
+    first_state.remaining = 6'd32;
+    first_state.position = 5'd0;
+    first_state.ctu_macro = {start_ctu_buf, start_bx};
+    first_state.ctu_addr = {start_by, 4'd0};
+    following_state.valid = 1'b1;
+    following_state.ctu_valid = ~half;
+    following_state.remaining = state_q.remaining - 6'd1;
+    following_state.position = following;
+    following_state.ctu_macro = {ctu_buf_q, bx_q + row_in_block[1:0]};
+    following_state.ctu_addr = {by_q, row_in_block};
+    for (int list = 0; list < 2; list++) begin
+      first_state.second[list] = first_request[list].second;
+      first_state.bank[list] = first_request[list].bank;
+      first_state.row[list] = first_request[list].row;
+      first_state.column_high[list] = first_request[list].column_high;
+      first_state.offset[list] = first_request[list].offset;
+      following_state.second[list] = following_request[list].second;
+      following_state.bank[list] = following_request[list].bank;
+      following_state.row[list] = following_request[list].row;
+      following_state.column_high[list] = following_request[list].column_high;
+      following_state.offset[list] = following_request[list].offset;
     end
+    idle_state = state_q;
+    idle_state.valid = 1'b0;
+    idle_state.second = '0;
+    idle_state.ctu_valid = 1'b0;
+    idle_state.remaining = '0;
+  end
+
+  // The grant and the drop compare arrive late in the cycle, so every outcome
+  // is prepared beforehand and those two only select. A stopped pair hands
+  // over to the waiting pair whether or not its last request was granted.
+  logic           start_granted;
+  logic           start_held;
+  request_state_t stopped_state;
+
+  assign last_position = state_q.position == 5'd31;
+  assign start_granted = next_valid & last_position;
+  assign start_held = next_valid & ~state_q.valid;
+
+  always_comb begin
+    stopped_state = next_valid ? first_state : idle_state;
+    if (last_position) begin
+      granted_state = stopped_state;
+    end else begin
+      granted_state = following_state;
+    end
+    held_state = start_held ? first_state : state_q;
+    if (stop) begin
+      state_next = stopped_state;
+    end else if (grant && state_q.valid) begin
+      state_next = granted_state;
+    end else begin
+      state_next = held_state;
+    end
+  end
+
+  always_comb begin
+    if (stop) begin
+      start = next_valid;
+    end else if (grant && state_q.valid) begin
+      start = start_granted;
+    end else begin
+      start = start_held;
+    end
+  end
+
+  // Request registers
+  always_ff @(posedge clk) begin
+    state_q.position <= state_next.position;
+    state_q.bank <= state_next.bank;
+    state_q.row <= state_next.row;
+    state_q.column_high <= state_next.column_high;
+    state_q.offset <= state_next.offset;
+    state_q.ctu_macro <= state_next.ctu_macro;
+    state_q.ctu_addr <= state_next.ctu_addr;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      valid_q <= 1'b0;
-      word_valid_q <= '0;
-      ctu_valid_q <= 1'b0;
-      remaining_q <= '0;
-    end else if (start) begin
-      valid_q <= 1'b1;
-      word_valid_q <= {first_request[1].second, 1'b1, first_request[0].second, 1'b1};
-      ctu_valid_q <= 1'b1;
-      remaining_q <= 6'd32;
-    end else if (stop || (advance && last_position)) begin
-      valid_q <= 1'b0;
-      word_valid_q <= '0;
-      ctu_valid_q <= 1'b0;
-      remaining_q <= '0;
-    end else if (advance) begin
-      word_valid_q <= {following_request[1].second, 1'b1, following_request[0].second, 1'b1};
-      ctu_valid_q <= !half;
-      remaining_q <= remaining_q - 6'd1;
+      state_q.valid <= 1'b0;
+      state_q.second <= '0;
+      state_q.ctu_valid <= 1'b0;
+      state_q.remaining <= '0;
+    end else begin
+      state_q.valid <= state_next.valid;
+      state_q.second <= state_next.second;
+      state_q.ctu_valid <= state_next.ctu_valid;
+      state_q.remaining <= state_next.remaining;
     end
   end
 
-  assign position = position_q;
-  assign remaining = remaining_q;
+  assign position = state_q.position;
+  assign remaining = state_q.remaining;
 
-  assign req_valid = valid_q;
-  assign req_l0_valid = word_valid_q[0];
-  assign req_l0_bank = bank_q[0];
-  assign req_l0_addr = addr_q[0];
-  assign req_l0_offset = offset_q[0];
-  assign req_l1_valid = word_valid_q[1];
-  assign req_l1_bank = bank_q[1];
-  assign req_l1_addr = addr_q[1];
-  assign req_l1_offset = offset_q[1];
-  assign req_ctu_valid = ctu_valid_q;
-  assign req_ctu_macro = ctu_macro_q;
-  assign req_ctu_addr = ctu_addr_q;
+  assign req_valid = state_q.valid;
+  assign req_l0_valid = {state_q.second[0], state_q.valid};
+  assign req_l0_bank = state_q.bank[0];
+  // Both words of a list lie in the same window row, so they share its address bits
+  assign req_l0_addr[0] = {state_q.row[0], state_q.column_high[0][0]};
+  assign req_l0_addr[1] = {state_q.row[0], state_q.column_high[0][1]};
+  assign req_l0_offset = state_q.offset[0];
+  assign req_l1_valid = {state_q.second[1], state_q.valid};
+  assign req_l1_bank = state_q.bank[1];
+  assign req_l1_addr[0] = {state_q.row[1], state_q.column_high[1][0]};
+  assign req_l1_addr[1] = {state_q.row[1], state_q.column_high[1][1]};
+  assign req_l1_offset = state_q.offset[1];
+  assign req_ctu_valid = state_q.ctu_valid;
+  assign req_ctu_macro = state_q.ctu_macro;
+  assign req_ctu_addr = state_q.ctu_addr;
 
   always @(posedge clk) begin
     if (rst_n) begin
-      assert (remaining_q == (valid_q ? 6'd32 - 6'(position_q) : 6'd0));
+      assert (state_q.remaining == (state_q.valid ? 6'd32 - 6'(state_q.position) : 6'd0));
     end
   end
 

@@ -1,6 +1,6 @@
-// Absolute differences of eight predicted and current samples, summed to a
-// carry-save pair plus the count of negative differences. |d| is taken as
-// d ^ sign, and the missing +1 of each negative difference is the count.
+// Absolute differences of eight predicted and current samples, reduced to
+// three rows plus the count of negative differences. |d| is taken as d ^ sign,
+// and the missing +1 of each negative difference is the count.
 module wpe_sad_tree
   import wpe_pkg::*;
 #(
@@ -8,8 +8,7 @@ module wpe_sad_tree
 ) (
   input  logic [7:0][SAMPLE_W-1:0] predicted,
   input  logic [7:0][SAMPLE_W-1:0] current,
-  output logic [SUM_W-1:0]         sum,
-  output logic [SUM_W-1:0]         carry,
+  output logic [2:0][SUM_W-1:0]    rows,
   output logic [3:0]               negatives
 );
 
@@ -32,12 +31,12 @@ module wpe_sad_tree
   end
 
   wpe_csa_tree #(
-    .ROWS  (8),
-    .WIDTH (SUM_W)
+    .ROWS    (8),
+    .OUTPUTS (3),
+    .WIDTH   (SUM_W)
   ) u_tree (
-    .rows  (magnitude),
-    .sum   (sum),
-    .carry (carry)
+    .rows    (magnitude),
+    .reduced (rows)
   );
 
 endmodule

@@ -10,7 +10,7 @@ module wpe_weight_mul
 ) (
   input  logic [1:0][SAMPLE_W-1:0] sample,
   input  logic [1:0][DIGITS-1:0]   booth_one,
-  input  logic [1:0][DIGITS-1:0]   booth_two,
+  input  logic [1:0][DIGITS-2:0]   booth_two,
   input  logic [1:0][DIGITS-1:0]   booth_negative,
   input  logic [WIDTH-1:0]         bias,
   output logic [WIDTH-1:0]         sum,
@@ -29,21 +29,30 @@ module wpe_weight_mul
     for (genvar i = 0; i < DIGITS; i++) begin : g_digit
       logic [PRODUCT_W-1:0] selected;
 
-      assign selected = ({PRODUCT_W{booth_one[list][i]}} & {1'b0, sample[list]})
-                      | ({PRODUCT_W{booth_two[list][i]}} & {sample[list], 1'b0});
+      if (i < DIGITS - 1) begin : g_double
+        assign selected = ({PRODUCT_W{booth_one[list][i]}} & {1'b0, sample[list]})
+                        | ({PRODUCT_W{booth_two[list][i]}} & {sample[list], 1'b0});
+      end else begin : g_single
+        assign selected = {PRODUCT_W{booth_one[list][i]}} & {1'b0, sample[list]};
+      end
       assign rows[list*DIGITS + i] = WIDTH'(selected ^ {PRODUCT_W{booth_negative[list][i]}}) << (2 * i);
     end
   end
 
   assign rows[ROWS-1] = bias;
 
+  logic [1:0][WIDTH-1:0] reduced;
+
   wpe_csa_tree #(
-    .ROWS  (ROWS),
-    .WIDTH (WIDTH)
+    .ROWS    (ROWS),
+    .OUTPUTS (2),
+    .WIDTH   (WIDTH)
   ) u_tree (
-    .rows  (rows),
-    .sum   (sum),
-    .carry (carry)
+    .rows    (rows),
+    .reduced (reduced)
   );
+
+  assign sum = reduced[0];
+  assign carry = reduced[1];
 
 endmodule

@@ -152,7 +152,7 @@ module tb_engine;
 
   // Expected outcome of every assigned pair, in order
   expect_t expected[$];
-  int      assign_cycle[$];
+  int      last_sent;
 
   task automatic send_pair(pair_spec_t p, int t, int ctx, int order);
     expect_t entry;
@@ -168,8 +168,9 @@ module tb_engine;
     end
     entry.ctx = ctx;
     entry.order = order;
+    @(negedge clk);
     expected.push_back(entry);
-    assign_cycle.push_back(cycle);
+    last_sent = cycle;
     assign_valid <= 1'b1;
     assign_ctx <= 1'(ctx);
     assign_order <= 3'(order);
@@ -183,7 +184,7 @@ module tb_engine;
     assign_offset_sum <= 11'(4 * p.offset0 + 4 * p.offset1 + 1);
     assign_denom <= 3'(p.denom);
     threshold[ctx] <= 18'(t);
-    @(posedge clk);
+    @(negedge clk);
     assign_valid <= 1'b0;
   endtask
 
@@ -196,7 +197,6 @@ module tb_engine;
       int      tag;
       int      position;
       e = expected.pop_front();
-      void'(assign_cycle.pop_front());
       tag = int'(u_dut.compare_tag_q);
       position = e.drop_position < 0 ? 31 : e.drop_position;
       checked++;
@@ -221,14 +221,16 @@ module tb_engine;
     end
   end
 
-  // A dropped pair issues nothing after the compare and frees the engine
+  // A dropped pair issues nothing after the compare: the engine is idle in the
+  // next cycle or already requests position 0 of the waiting pair
   int drop_cycle = -100;
 
   always @(posedge clk) begin
-    if (rst_n && drop && u_dut.compare_tag_q == u_dut.tag_q)
+    if (rst_n && drop && u_dut.compare_tag_q == u_dut.tag_q && req_valid)
       drop_cycle = cycle;
-    if (rst_n && cycle == drop_cycle + 1 && !reserved && (req_valid || remaining != 0)) begin
-      $error("engine still busy in the cycle after a drop");
+    if (rst_n && cycle == drop_cycle + 1 && (req_valid || remaining != 0)
+        && !(req_valid && remaining == 6'd32 && u_dut.position == 5'd0)) begin
+      $error("engine still busy with the dropped pair");
       errors++;
     end
   end
@@ -250,21 +252,19 @@ module tb_engine;
     pair_spec_t a;
     pair_spec_t b;
     running_t   r;
-    int         start;
 
     fill_random(0, 1023);
-    repeat (20) @(posedge clk);
+    repeat (20) @(negedge clk);
     rst_n <= 1'b1;
     repeat (3) @(posedge clk);
 
     // Random pairs, no refusals, fixed latency
     for (int n = 0; n < 6; n++) begin
       a = random_pair();
-      start = cycle;
       send_pair(a, 262143, n % 2, n % 4);
       wait (expected.size() == 0);
-      if (last_done != start + 42) begin
-        $error("lone pair done in cycle %0d after assignment, expected 42", last_done - start);
+      if (last_done != last_sent + 42) begin
+        $error("lone pair done in cycle %0d after assignment, expected 42", last_done - last_sent);
         errors++;
       end
       repeat (3) @(posedge clk);
@@ -320,17 +320,21 @@ module tb_engine;
     r = running_cost(a);
     send_pair(a, r[5] - 1, 0, 0);
     repeat (2) @(posedge clk);
-    send_pair(b, 262143, 0, 1);
+    send_pair(b, 262143, 1, 1);
     wait_idle();
+    if (grant_at[0][0] != grant_at[1][5] + 10 && grant_at[1][0] != grant_at[0][5] + 10) begin
+      $error("waiting pair did not start ten cycles after the dropped position");
+      errors++;
+    end
     refuse_percent = 20;
     send_pair(a, r[12] - 1, 0, 0);
     repeat (2) @(posedge clk);
-    send_pair(b, 262143, 0, 1);
+    send_pair(b, 262143, 1, 1);
     wait_idle();
     refuse_percent = 0;
     $display("back to back: %0d checked", checked);
 
-    if (errors == 0 && checked == 24)
+    if (errors == 0 && checked == 26)
       $display("TEST PASS");
     else
       $display("TEST FAIL: %0d errors, %0d pairs checked", errors, checked);
