@@ -77,10 +77,11 @@ insts = list(block.getInsts())
 macros = [inst for inst in insts if inst.getMaster().isBlock()]
 
 # Outline and utilisation
-# Utilisation counts cells, taps and macros over the core, as sign-off does. The outline is sized for the
-# starting figure from the synthesized netlist; repair may add to it up to the routable ceiling.
+# Utilisation counts cells, taps and macros over the core, without fill, as sign-off does. The outline is
+# sized for the starting figure from the synthesized netlist; repair may add to it up to the routable ceiling.
 core_area = (core[2] - core[0]) * (core[3] - core[1])
-used = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in insts) / dbu**2
+cells = [inst for inst in insts if not inst.getMaster().getName().startswith(("FILLER", "DECAP"))]
+used = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in cells) / dbu**2
 utilization = 100 * used / core_area
 problems = []
 if abs(die_width / die_height - OUTLINE_RATIO) > 0.005:
@@ -92,7 +93,7 @@ if not START_UTILIZATION - 1.0 <= utilization <= MOST_UTILIZATION:
     problems.append(f"utilisation {utilization:.1f} % lies outside {START_UTILIZATION - 1.0:.0f} "
                     f"to {MOST_UTILIZATION:.0f} %")
 check("outline and utilisation", problems,
-      f"{die_width:.2f} x {die_height:.2f} um, {utilization:.1f} % ({len(insts)} instances)")
+      f"{die_width:.2f} x {die_height:.2f} um, {utilization:.1f} % ({len(cells)} instances without fill)")
 
 # Keep-out
 keepout = [die[2] - KEEPOUT, die[3] - KEEPOUT, die[2], die[3]]
@@ -217,9 +218,9 @@ def driven_loads(net):
     return [iterm for iterm in net.getITerms() if iterm.isInputSignal()] if net else []
 
 
-def through_buffers(iterm):
+def through_buffers(net):
     """Follows a scan path through buffers, inverters and gates to the next SI pin or scan output."""
-    seen, frontier, found = set(), [iterm.getNet()], []
+    seen, frontier, found = set(), [net], []
     while frontier:
         net = frontier.pop()
         if net is None or net.getName() in seen:
@@ -233,7 +234,7 @@ def through_buffers(iterm):
             if inst.getMaster().getName().startswith("SDF"):
                 if load.getMTerm().getName() == "SI":
                     found.append(inst)
-            elif inst.getMaster().getName().split("_")[0][:3] in ("BUF", "INV", "AND", "HB1", "HB2"):
+            elif inst.getMaster().getName().split("_")[0][:3] in ("BUF", "INV", "CKI", "AND", "HB1", "HB2"):
                 frontier.extend(out.getNet() for out in inst.getITerms() if out.isOutputSignal())
     return found
 
@@ -267,9 +268,8 @@ else:
         found = re.fullmatch(r"scan_in\[(\d+)\]", term.getName())
         if not found:
             continue
-        net = term.getNet()
-        links = [load.getInst() for load in driven_loads(net)
-                 if load.getInst().getMaster().getName().startswith("SDF") and load.getMTerm().getName() == "SI"]
+        # The port reaches its first flop through the port buffer and any hold buffers.
+        links = [item for item in through_buffers(term.getNet()) if not isinstance(item, str)]
         if not links:
             continue
         chains += 1
@@ -280,16 +280,21 @@ else:
                 break
             on_chain.add(flop.getName())
             domains.add(clock_root(flop))
-            following = through_buffers(flop.findITerm("QN"))
+            # A flop's QN also feeds its functional loads, and these may reach other outputs through
+            # buffers, so a chain ends only where no SI follows and a scan output does.
+            following = through_buffers(flop.findITerm("QN").getNet())
             flops = [item for item in following if not isinstance(item, str)]
-            outputs = [item for item in following if isinstance(item, str)]
-            if outputs:
+            outputs = [item for item in following if isinstance(item, str) and item.startswith("scan_out")]
+            if len(flops) > 1:
+                problems.append(f"chain {found[1]} branches after {flop.getName()}")
+            if flops:
+                flop = flops[0]
+            elif outputs:
                 end = (flop, outputs)
                 flop = None
             else:
-                flop = flops[0] if flops else None
-                if flop is None:
-                    problems.append(f"chain {found[1]} stops at a flop with no next link")
+                problems.append(f"chain {found[1]} stops at a flop with no next link")
+                flop = None
         if end:
             if f"scan_out[{found[1]}]" not in end[1]:
                 problems.append(f"chain {found[1]} ends at {end[1]}, not scan_out[{found[1]}]")

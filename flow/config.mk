@@ -5,16 +5,18 @@ export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 
 # Kit views
-# Slow corner (SS, 0.63 V, 100 C). LVT is listed first, so it sets the units and gives ties and fill.
+# Slow corner (SS, 0.63 V, 100 C) and fast corner (FF, 0.77 V, 0 C). LVT is listed first, so it sets the units
+# and gives ties and fill. The SRAMs have one typical view, which both corners read.
 VT_FLAVOURS := LVT SLVT
-vt_libs = $(LIB_DIR)/asap7sc7p5t_AO_$(1)_SS_nldm_211120.lib.gz \
-          $(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_SS_nldm_220122.lib.gz \
-          $(LIB_DIR)/asap7sc7p5t_OA_$(1)_SS_nldm_211120.lib.gz \
-          $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_SS_nldm_211120.lib.gz \
-          $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_SS_nldm_220123.lib
+vt_libs = $(LIB_DIR)/asap7sc7p5t_AO_$(1)_$(2)_nldm_211120.lib.gz \
+          $(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_$(2)_nldm_220122.lib.gz \
+          $(LIB_DIR)/asap7sc7p5t_OA_$(1)_$(2)_nldm_211120.lib.gz \
+          $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_$(2)_nldm_211120.lib.gz \
+          $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_$(2)_nldm_220123.lib
 MACRO_NAMES := fakeram_256x128 fakeram_256x64 fakeram7_64x256
-export SLOW_LIB_FILES := $(foreach vt,$(VT_FLAVOURS),$(call vt_libs,$(vt))) \
-                         $(foreach macro,$(MACRO_NAMES),$(LIB_DIR)/$(macro).lib)
+MACRO_LIB_FILES := $(foreach macro,$(MACRO_NAMES),$(LIB_DIR)/$(macro).lib)
+export SLOW_LIB_FILES := $(foreach vt,$(VT_FLAVOURS),$(call vt_libs,$(vt),SS)) $(MACRO_LIB_FILES)
+export FAST_LIB_FILES := $(foreach vt,$(VT_FLAVOURS),$(call vt_libs,$(vt),FF)) $(MACRO_LIB_FILES)
 export TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 export SC_LEF := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
                  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
@@ -43,8 +45,43 @@ export KEEPOUT_SIZE := 25
 # Routing layers
 export MIN_ROUTING_LAYER := M2
 export MAX_ROUTING_LAYER := M7
+export GRT_LAYER_ADJUSTMENT := 0.25
+
+# Layout constraints and cells
+# The layout times the functional mode with the scan paths open (flow/layout.sdc). Layout may size the scan
+# flops that synthesis never saw, so its barred cells are synthesis's without SDF*.
+export LAYOUT_SDC := flow/layout.sdc
+export LAYOUT_DONT_USE_CELLS := $(filter-out SDF*,$(DONT_USE_CELLS))
 
 # Placement
 export PLACE_DENSITY := 0.60
 export TNS_END_PERCENT := 100
 export SETUP_SLACK_MARGIN := 0
+
+# Clock tree
+# SLVT buffers take a fifth off the latency of LVT ones (about 280 ps against 350 ps at SS), and with it the
+# part of the skew that the derates make. The sink slew aim holds the clock pins at SS well inside the 60 ps
+# that sign-off allows at TT.
+export CLOCK_ROUTING_LAYERS := M5-M7
+export CTS_BUF_LIST := BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+export CTS_ROOT_BUF := BUFx24_ASAP7_75t_SL
+export CTS_MAX_SKEW := 30
+export CTS_MAX_SINK_SLEW := 70
+
+# Repair behind the tree
+export HOLD_SLACK_MARGIN := 5
+
+# Fill
+# Each Vt has its own implant, so each gets fill cells of its own Vt.
+FILL_MASTERS := DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5
+export FILL_CELLS := $(foreach vt,L SL,$(addsuffix _ASAP7_75t_$(vt),$(FILL_MASTERS)))
+
+# Final netlist
+# Taps and fill carry no logic and stay out of the final netlist.
+export PHYSICAL_CELLS = $(TAP_CELL_NAME) $(FILL_CELLS)
+
+# GDS
+export KLAYOUT_TECH_FILE := $(PLATFORM_DIR)/KLayout/asap7.lyt
+export GDS_FILES := $(foreach vt,L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+export GDS_ALLOW_EMPTY := fakeram.*
+PYTHON_EXE ?= python3

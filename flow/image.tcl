@@ -10,6 +10,9 @@ gui::set_display_controls "*" visible false
 gui::set_display_controls "Layers/*" visible true
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Blockages/*" visible true
+gui::set_display_controls "Shape Types/*" visible true
+gui::set_display_controls "Nets/*" visible true
+gui::set_display_controls "Instances/Physical/Fill cell" visible false
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Layers/M7" visible false
@@ -19,4 +22,4 @@ gui::set_display_controls "Layers/M9" visible false
 set die [[ord::get_db_block] getDieArea]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {expr {double($value) / $dbu}}]
-save_image -area $area -width 1600 $::env(IMAGE_FILE)
+save_image -area $area -width $::env(IMAGE_WIDTH) $::env(IMAGE_FILE)

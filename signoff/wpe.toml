@@ -3,7 +3,9 @@ design = "design.json"
 
 [files]
 synth = "build/flow/synth/wpe.v"
-def = "build/flow/3_place.def"
+# The routed layout and its GDS, from make flow and make gds
+def = "build/flow/6_final.def"
+gds = "build/flow/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -1,0 +1,110 @@
+# Clock tree of the wpe level, with setup and hold repair at both corners
+
+set corners {slow fast}
+source [file join [file dirname [info script]] setup.tcl]
+set results $::env(RESULTS_DIR)
+
+read_db $results/3_place.odb
+source [file join [file dirname [info script]] parasitics.tcl]
+read_sdc $::env(LAYOUT_SDC)
+run_hook constraints
+set_dont_use $::env(LAYOUT_DONT_USE_CELLS)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_ROUTING_LAYERS)
+set block [ord::get_db_block]
+
+# SRAM clocks off the tree
+# The tree builder would put the 36 SRAMs on a tree of their own, clocked well before the registers that
+# read and write them. Their clock pins are left out while it runs and hung on the register tree afterwards.
+set macro_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set pin [$inst findITerm clk]
+        lappend macro_pins [list $pin [$pin getNet]]
+        $pin disconnect
+    }
+}
+
+# Clock tree
+# Trunks route on M5 and up, and the tree is built with M5's wire values in place of the platform's average,
+# so that its balance holds once routed.
+set_wire_rc -clock -layer M5
+clock_tree_synthesis -buf_list $::env(CTS_BUF_LIST) -root_buf $::env(CTS_ROOT_BUF) {*}$::env(CTS_TOOL_ARGS)
+
+# SRAM clocks on the register tree
+# An SRAM clock pin loads 25 fF, as much as a whole cluster of registers, so each SRAM gets a buffer of its
+# own beside the pin. It copies the leaf buffer that stands nearest the pin, and is fed from the net one stage
+# above that leaf. The SRAM is then clocked about 25 ps ahead of the registers around it, which its read
+# path and its 50 ps hold requirement need more than its writes need the time (they kept 19 ps before
+# repair, and hold misses at SRAM pins fell from 540 to 200). Leaves behind a clock gate are passed over,
+# because the SRAMs run on the free clock.
+set leaves {}
+set roots [lsort -unique [lmap item $macro_pins {lindex $item 1}]]
+foreach root $roots {
+    set frontier [list $root]
+    while {[llength $frontier]} {
+        set current [lindex $frontier end]
+        set frontier [lrange $frontier 0 end-1]
+        set registers 0
+        foreach iterm [$current getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set master [[$iterm getInst] getMaster]
+            if {[string match BUF* [$master getName]]} {
+                lappend frontier [[[$iterm getInst] getFirstOutput] getNet]
+            } elseif {[string match SDF* [$master getName]]} {
+                incr registers
+            }
+        }
+        set driver [$current getFirstOutput]
+        if {$registers && $driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            lappend leaves [$driver getInst]
+        }
+    }
+}
+set index 0
+foreach {pin net} [concat {*}$macro_pins] {
+    lassign [$pin getAvgXY] -> x y
+    set leaf [lindex [lsort -integer -index 0 [lmap buffer $leaves {
+        lassign [$buffer getLocation] leaf_x leaf_y
+        list [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}] $buffer
+    }]] 0 1]
+    set buffer [odb::dbInst_create $block [$leaf getMaster] sram_clock_$index]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set sram_clock [odb::dbNet_create $block sram_clock_$index]
+    set feed [[$leaf findITerm A] getNet]
+    set parent [$feed getFirstOutput]
+    if {$parent ne "NULL" && [string match BUF* [[[$parent getInst] getMaster] getName]]} {
+        set feed [[[$parent getInst] findITerm A] getNet]
+    }
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $sram_clock
+    $pin connect $sram_clock
+    incr index
+}
+puts "cts: [llength $macro_pins] SRAM clock pins hung beside [llength $leaves] register leaves"
+
+# Constraints behind the tree
+# The port budgets count from the registers' mean clock arrival, which exists only now.
+set ::clock_tree_built 1
+read_sdc $::env(LAYOUT_SDC)
+estimate_parasitics -placement
+source [file join [file dirname [info script]] report.tcl]
+report_stage cts_tree $corners
+report_clock_skew -digits 1 > $::env(REPORTS_DIR)/cts_skew.txt
+
+# Timing repair
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+detailed_placement
+check_placement -verbose
+
+# Reports
+estimate_parasitics -placement
+report_stage cts $corners
+report_clock_skew -digits 1 >> $::env(REPORTS_DIR)/cts_skew.txt
+report_cts -out_file $::env(REPORTS_DIR)/cts_tree.txt
+
+global_connect
+write_db $results/4_cts.odb
+write_def $results/4_cts.def
+write_sdc $results/4_cts.sdc
