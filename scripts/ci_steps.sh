@@ -4,21 +4,49 @@ cd "$(dirname "$0")/.."
 mkdir -p build/ci
 passed=0
 failed=0
+open=0
+skipped=0
+
+# A failed own check whose key (the step's name) stands in signoff/pending counts as open, as a listed miss
+# does in a sign-off run. A listed check that passes fails the step, so that its row is removed.
+pending_row() {
+  grep -E "^$1([[:space:]]|$)" signoff/pending 2> /dev/null | head -1
+}
 
 step() {
   local name=$1
   shift
   local log=build/ci/$name.log
   local start=$SECONDS
+  local row
+  row=$(pending_row "$name")
   echo "== $name: $*"
   if "$@" > "$log" 2>&1; then
-    passed=$((passed + 1))
-    echo "   passed in $((SECONDS - start)) s"
+    if [ -n "$row" ]; then
+      failed=$((failed + 1))
+      echo "   passed in $((SECONDS - start)) s, but signoff/pending still lists it: remove the row"
+    else
+      passed=$((passed + 1))
+      echo "   passed in $((SECONDS - start)) s"
+    fi
+  elif [ -n "$row" ]; then
+    open=$((open + 1))
+    echo "   open in $((SECONDS - start)) s (signoff/pending: $row)"
   else
     failed=$((failed + 1))
     echo "   FAILED in $((SECONDS - start)) s"
   fi
   tail -15 "$log" | sed 's/^/   | /'
+}
+
+# A step whose input the flow does not make yet is reported and left out.
+skip() {
+  skipped=$((skipped + 1))
+  echo "== $1: left out, $2"
+}
+
+layout() {
+  make -s --no-print-directory "print-$1" 2> /dev/null
 }
 
 # A sign-off run passes when its verdict is PARTIAL or OPEN (every miss listed); FAIL and ERROR exit non-zero
@@ -27,5 +55,27 @@ step function make signoff-function
 step flow make flow
 step early make signoff-early
 
-echo "$passed passed, $failed failed"
+# Own checks on the flow's last layout and the RTL
+step equiv make equiv
+step xcheck_rtl make xcheck-rtl
+step xcheck_netlist make xcheck-netlist
+step slvt_share make slvt-share
+if [ -n "$(layout ROUTED_DEF)" ]; then
+  step keepout make keepout
+else
+  skip keepout "the flow does not route yet"
+fi
+if [ -n "$(layout SCAN_DEF)" ]; then
+  step scan_shift make scan-shift
+else
+  skip scan_shift "the flow stitches no scan chains yet"
+fi
+if [ -n "$(layout TREE_DEF)" ]; then
+  step port_spread make port-spread
+else
+  skip port_spread "the flow builds no clock tree yet"
+fi
+
+echo "open (listed in signoff/pending): $open, left out: $skipped"
+echo "$passed passed, $failed failed, $((open + skipped)) skipped"
 [ "$failed" -eq 0 ]
