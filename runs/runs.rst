@@ -41,3 +41,14 @@ taps and macros. Overflow is from a trial global route where one was made. A das
      - 104,988
      - 56,944
      - ``02_placement.rst``
+   * - 03
+     - c06c08e (RTL, flow and checks)
+     - detailed routing and GDS
+     - +0.6
+     - 0
+     - +10.1 at FF, +25.8 at SS
+     - 0
+     - 0
+     - 106,894
+     - 59,786 (with macros)
+     - ``03_route.rst``
