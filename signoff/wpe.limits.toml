@@ -115,3 +115,10 @@ min = 1.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 48
+
+# Outline, fixed at RTL freeze: die 395.28 x 263.52 um (1.5:1), from 55 %
+# utilisation of the core by the frozen netlist's cells, taps and macros.
+[[goal]]
+figure = "die_area_um2"
+min = 104160
+max = 104170
