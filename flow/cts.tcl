@@ -156,6 +156,63 @@ foreach {link patterns clock} $links {
     puts [format "cts: %s port registers within %+.1f ps of the mean" $link $worst]
 }
 puts "cts: $moved port registers moved up the tree"
+# Scan chains along the tree
+# A shift link whose capture flop is clocked later than its launch flop needs hold buffers. In the placement
+# order of run 08 two thirds of all hold buffers (9,935 of 14,771) sat on links between two leaves, and almost
+# none on links inside one leaf. The chains are therefore stitched again now that the leaves are known. The
+# leaves are taken along a serpentine of their centres, eight at a time, and the eight in the order of their
+# clock arrival, latest first, so that a link between leaves goes from a later to an earlier clock. Only the
+# link from one group of eight to the next can still need a buffer. The chains keep their lengths, and each
+# starts wherever its first leaf lies, because reversing a chain would turn every link the wrong way.
+source [file join [file dirname [info script]] scan_stitch.tcl]
+set removed [unstitch_chains]
+set domain_of [clock_domains]
+set leaf_members {}
+foreach inst [$block getInsts] {
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+        dict lappend leaf_members [[$inst findITerm CLK] getNet] $inst
+    }
+}
+set dbu [$block getDbUnitsPerMicron]
+set leaf_band [expr {round(10.8 * $dbu)}]
+set flop_band [expr {round(2.16 * $dbu)}]
+set group_size 8
+set orders {clk {} hclk {}}
+foreach domain {clk hclk} {
+    set items {}
+    dict for {net members} $leaf_members {
+        if {[dict get $domain_of $net] ne $domain} continue
+        lappend items [list {*}[mean [lmap inst $members {centre $inst}]] $net]
+    }
+    set along [serpentine $items $leaf_band]
+    set order {}
+    for {set first 0} {$first < [llength $along]} {incr first $group_size} {
+        set group [lmap net [lrange $along $first [expr {$first + $group_size - 1}]] {
+            set members [dict get $leaf_members $net]
+            set times [lmap inst $members {
+                set name [plain_name $inst]
+                expr {[dict exists $arrivals $name] ? [dict get $arrivals $name] : [dict get $arrivals mean_$domain]}
+            }]
+            list [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] $members
+        }]
+        foreach leaf [lsort -real -decreasing -index 0 $group] {
+            lappend order {*}[serpentine [lmap inst [lindex $leaf 1] {list {*}[centre $inst] $inst}] $flop_band]
+        }
+    }
+    dict set orders $domain $order
+    puts "cts: [llength $along] $domain leaves in groups of $group_size for the scan chains"
+}
+set core_order [dict get $orders clk]
+set core_chains 15
+set long_links 0
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+    set first [expr {$chain * [llength $core_order] / $core_chains}]
+    set last [expr {($chain + 1) * [llength $core_order] / $core_chains - 1}]
+    incr long_links [stitch_chain $chain [lrange $core_order $first $last]]
+}
+incr long_links [stitch_chain $core_chains [dict get $orders hclk]]
+puts "cts: chains stitched again along the leaves, $removed buffers taken out, $long_links links over 10 um buffered"
+
 source [file join [file dirname [info script]] report.tcl]
 report_stage cts_tree $corners
 report_clock_skew -digits 1 > $::env(REPORTS_DIR)/cts_skew.txt

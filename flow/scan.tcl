@@ -1,6 +1,7 @@
 # Scan insertion and global placement of the wpe level
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] scan_stitch.tcl]
 set results $::env(RESULTS_DIR)
 
 read_db $results/2_floorplan.odb
@@ -9,40 +10,6 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set scan_enable [[$block findBTerm scan_en] getNet]
 set scan_mode [[$block findBTerm scan_mode] getNet]
-
-proc centre {inst} {
-    set box [$inst getBBox]
-    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
-proc mean {points} {
-    set count [llength $points]
-    list [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / $count}] \
-        [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / $count}]
-}
-
-proc plain_name {inst} {
-    string map {\\ {}} [$inst getName]
-}
-
-# Orders {x y object} items along horizontal bands, west to east and back in turn, so that neighbours in the
-# list stand close together.
-proc serpentine {items band} {
-    set keyed {}
-    foreach item $items {
-        lassign $item x y object
-        set row [expr {$y / $band}]
-        lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $object]
-    }
-    lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}
-}
-
-proc make_cell {master name x y} {
-    set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    return $inst
-}
 
 # Scan flops
 # SDFH is DFFHQN with a scan mux in front, at the same drive and Vt, so the swap keeps the function while
@@ -80,29 +47,16 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 
 # Clock domains
-# Register clock nets are traced from each clock port through the clock gates and any buffers.
-set domain_of {}
-foreach port {clk hclk} {
-    set frontier [list [[$block findBTerm $port] getNet]]
-    while {[llength $frontier]} {
-        set net [lindex $frontier end]
-        set frontier [lrange $frontier 0 end-1]
-        if {[dict exists $domain_of $net]} continue
-        dict set domain_of $net $port
-        foreach iterm [$net getITerms] {
-            set master [[[$iterm getInst] getMaster] getName]
-            if {[$iterm isInputSignal] && [regexp {^(ICG|BUF|HB)} $master]} {
-                lappend frontier [[[$iterm getInst] getFirstOutput] getNet]
-            }
-        }
-    }
-}
+set domain_of [clock_domains]
 
 # Spare islands
 # Each island stands beside registers where an ECO is likely: the dispatch's threshold registers, each engine's
 # drop compare, the registers that take the central grant, and a few units across the rest. Gates are tied low
-# and kept by dont_touch. The flops hang on the nearest clock gate and join the chains, and stay free, because
-# the tree builder stops at a dont_touch sink.
+# and kept by dont_touch. The flops take the free clock with their data input tied low and join the chains,
+# and stay free of dont_touch, because the tree builder stops at a dont_touch sink. On the free clock their
+# next state is the constant 0, which the equivalence check decides. Hung on clock-gate leaves they hold their
+# state while the gate is closed, and the check left 27 of them undecided (run 08). The register file and the
+# threshold islands get eight flops, one byte of a new register.
 set anchors {
     threshold {^u_dispatch\..*threshold}
     grant     {^u_xbar\.p4_}
@@ -120,21 +74,9 @@ foreach engine $engines {
     lappend anchors drop$engine "^g_engine\\\[$engine\\\]\\.u_engine\\.cost_q"
 }
 
-set gate_leaves {}
-foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} continue
-    set net [[$inst findITerm GCLK] getNet]
-    set sinks [lmap iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        centre [$iterm getInst]
-    }]
-    if {[llength $sinks] && [dict get $domain_of [[$inst findITerm CLK] getNet]] eq "clk"} {
-        lappend gate_leaves [list {*}[mean $sinks] $net]
-    }
-}
-
+set free_clock [[$block findBTerm clk] getNet]
 set spare_gates {INVx2 INVx2 BUFx4 NAND2x1 NAND2x1 NOR2x1 NOR2x1 AOI22x1 OAI22x1 XOR2x1}
-set spare_flops 4
+set spare_flops {regs 8 threshold 8}
 set pitch [expr {round(1.35 * $dbu)}]
 set row [expr {round(0.27 * $dbu)}]
 set spare_count 0
@@ -153,10 +95,6 @@ dict for {island pattern} $anchors {
     }]] 0]
     lassign $anchor -> x y
 
-    set leaf [lindex [lsort -integer -index 0 [lmap leaf $gate_leaves {
-        list [expr {abs([lindex $leaf 0] - $x) + abs([lindex $leaf 1] - $y)}] [lindex $leaf 2]
-    }]] 0 1]
-
     set tie [make_cell TIELOx1_ASAP7_75t_L spare_${island}_tie $x $y]
     set low [odb::dbNet_create $block spare_${island}_low]
     [$tie findITerm L] connect $low
@@ -173,24 +111,25 @@ dict for {island pattern} $anchors {
         $gate setDoNotTouch 1
         incr index
     }
-    for {set number 0} {$number < $spare_flops} {incr number} {
+    set flops [expr {[dict exists $spare_flops $island] ? [dict get $spare_flops $island] : 4}]
+    for {set number 0} {$number < $flops} {incr number} {
         set flop [make_cell SDFHx1_ASAP7_75t_L spare_${island}_flop_$number \
-            [expr {$x + $number * $pitch}] [expr {$y - $row}]]
-        [$flop findITerm CLK] connect $leaf
+            [expr {$x + ($number % 4) * $pitch}] [expr {$y - ($number / 4 + 1) * $row}]]
+        [$flop findITerm CLK] connect $free_clock
         [$flop findITerm D] connect $low
         [$flop findITerm SE] connect $scan_enable
     }
     $low setDoNotTouch 1
-    incr spare_count [expr {[llength $spare_gates] + $spare_flops + 1}]
-    puts [format "spares: %-9s at (%.1f, %.1f) um, flops on %s" $island \
-        [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [$leaf getName]]
+    incr spare_count [expr {[llength $spare_gates] + $flops + 1}]
+    puts [format "spares: %-9s at (%.1f, %.1f) um, %d flops" $island \
+        [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $flops]
 }
 puts "spares: $spare_count cells in [dict size $anchors] islands"
 
 # Scan chains
 # Chains 0 to 14 share the clk flops along one serpentine, cut into equal runs, and chain 15 takes the hclk
-# flops. Each chain starts at the end nearer its scan_in pin, and never ends on a synchroniser's first stage,
-# whose output the crossing check would then see leave the block.
+# flops. Each chain starts at the end nearer its scan_in pin. The clock tree stage orders them again along
+# the tree's leaves.
 set band [expr {round(2.16 * $dbu)}]
 set flops {clk {} hclk {}}
 foreach inst [$block getInsts] {
@@ -209,74 +148,16 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
 }
 lappend chains [serpentine [dict get $flops hclk] $band]
 
-proc is_first_stage {inst} {
-    regexp {(^|\.)first_q\M} [plain_name $inst]
-}
-
 set chain 0
 set long_links 0
 foreach members $chains {
-    set scan_in [$block findBTerm "scan_in\[$chain\]"]
-    set pin [[lindex [$scan_in getBPins] 0] getBBox]
+    set pin [[lindex [[$block findBTerm "scan_in\[$chain\]"] getBPins] 0] getBBox]
     lassign [centre [lindex $members 0]] x1 y1
     lassign [centre [lindex $members end]] x2 y2
     if {abs($x2 - [$pin xMin]) + abs($y2 - [$pin yMin]) < abs($x1 - [$pin xMin]) + abs($y1 - [$pin yMin])} {
         set members [lreverse $members]
     }
-    set last [expr {[llength $members] - 1}]
-    while {[is_first_stage [lindex $members $last]]} {
-        incr last -1
-    }
-    set members [concat [lreplace $members $last $last] [list [lindex $members $last]]]
-
-    # A link longer than 10 um, across a macro or between bands, gets a buffer beside its source, so that the
-    # long wire does not load a functional output.
-    set net [$scan_in getNet]
-    set source {}
-    foreach flop $members {
-        lassign [centre $flop] x y
-        if {[llength $source] && abs($x - [lindex $source 0]) + abs($y - [lindex $source 1]) > 10 * $dbu} {
-            set buffer [make_cell BUFx2_ASAP7_75t_L scan_${chain}_link_[$flop getId] {*}$source]
-            [$buffer findITerm A] connect $net
-            # The net must not share the buffer's name: a Verilog netlist can't hold both.
-            set net [odb::dbNet_create $block scan_${chain}_wire_[$flop getId]]
-            [$buffer findITerm Y] connect $net
-            incr long_links
-        }
-        [$flop findITerm SI] connect $net
-        set net [[$flop findITerm QN] getNet]
-        if {$net eq "NULL"} {
-            set net [odb::dbNet_create $block scan_${chain}_[$flop getId]]
-            [$flop findITerm QN] connect $net
-        }
-        set source [list $x $y]
-    }
-
-    # The output stays at 0 in functional mode through an AND with scan_mode, and gets a buffer of its own at
-    # the pin, which port buffering leaves out on a net that case analysis holds constant.
-    set port [$block findBTerm "scan_out\[$chain\]"]
-    set output [$port getNet]
-    set driver [$output getFirstOutput]
-    if {$driver ne "NULL"} {
-        set tie_net [[[$driver getInst] getFirstInput] getNet]
-        odb::dbInst_destroy [$driver getInst]
-        if {$tie_net ne "NULL" && [$tie_net getITermCount] == 1 && [$tie_net getBTermCount] == 0} {
-            set tie [[$tie_net getFirstOutput] getInst]
-            odb::dbInst_destroy $tie
-            odb::dbNet_destroy $tie_net
-        }
-    }
-    set gate [make_cell AND2x2_ASAP7_75t_L scan_out_and_$chain {*}[centre [lindex $members end]]]
-    set gated [odb::dbNet_create $block scan_out_gated_$chain]
-    [$gate findITerm A] connect $net
-    [$gate findITerm B] connect $scan_mode
-    [$gate findITerm Y] connect $gated
-    set pin [[lindex [$port getBPins] 0] getBBox]
-    set buffer [make_cell BUFx2_ASAP7_75t_L scan_out_buf_$chain [$pin xMin] [expr {[$pin yMin] - 5 * $row}]]
-    [$buffer findITerm A] connect $gated
-    [$buffer findITerm Y] connect $output
-    puts [format "scan: chain %2d, %4d flops, %s to %s" $chain [llength $members] \
-        [plain_name [lindex $members 0]] [plain_name [lindex $members end]]]
+    incr long_links [stitch_chain $chain $members]
     incr chain
 }
 puts "scan: $long_links links over 10 um buffered"
