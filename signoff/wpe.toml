@@ -82,3 +82,46 @@ reason = "the core holds the read data from before ack rises until the next acce
 [power]
 mode = "func"
 workload = "test=workload"
+
+# Faults of the project's own checks
+# Each plants one fault in the copy's routed layout or RTL, and the check must fail on it.
+[[fault]]
+name = "scan_link_cut"
+build = "python3 tests/faults/damage_layout.py scan-link build/flow/6_final.def"
+command = "make scan-shift"
+says = "SHIFT FAIL"
+needs = ["build/flow/6_final.def"]
+
+[[fault]]
+name = "ready_from_data"
+patch = "tests/faults/xcheck_input_on_ready.patch"
+command = "make xcheck-rtl"
+says = "XCHECK FAIL"
+
+[[fault]]
+name = "cell_in_keepout"
+build = "python3 tests/faults/damage_layout.py keepout build/flow/6_final.def"
+command = "make keepout"
+says = "keep-out FAILED"
+needs = ["build/flow/6_final.def"]
+
+[[fault]]
+name = "all_slvt"
+build = "python3 tests/faults/damage_layout.py slvt build/flow/6_final.def"
+command = "make slvt-share"
+says = "SLVT share FAILED"
+needs = ["build/flow/6_final.def"]
+
+[[fault]]
+name = "port_register_on_root"
+build = "python3 tests/faults/damage_layout.py port-register build/flow/6_final.def"
+command = "make port-spread"
+says = "port spread FAILED"
+needs = ["build/flow/6_final.def"]
+
+[[fault]]
+name = "and_made_or"
+build = "python3 tests/faults/damage_layout.py gate build/flow/6_final.def"
+command = "make equiv"
+says = "equivalence FAILED"
+needs = ["build/flow/6_final.def", "build/flow/synth/wpe.v"]
