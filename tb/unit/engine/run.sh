@@ -17,7 +17,7 @@ for test in engine dispatch; do
     > "$out/build_$test.log"
   "$out/obj_$test/tb_$test" | tee "$out/$test.log"
   tail -n 5 "$out/$test.log" | grep -q '^TEST PASS'
-  poppy sim -f tb/unit/engine/files_$test.f --top tb_$test --seed 1 > "$out/${test}_four_state.log"
+  tools/four_state_sim.sh tb/unit/engine/files_$test.f tb_$test "$out/${test}_four_state.log"
   grep -q '^TEST PASS' "$out/${test}_four_state.log"
 done
 echo "engine unit tests: PASS"
