@@ -89,7 +89,7 @@ workload = "test=workload"
 name = "scan_link_cut"
 build = "python3 tests/faults/damage_layout.py scan-link build/flow/6_final.def"
 command = "make scan-shift"
-says = "SHIFT FAIL"
+says = "scan chains FAILED"
 needs = ["build/flow/6_final.def"]
 
 [[fault]]
