@@ -786,6 +786,15 @@ to 0. In the layout each ``scan_out`` bit is driven through an AND gate with ``s
 stay at 0 in ``func`` mode. Shift runs at 100 MHz with ``scan_en`` and ``scan_mode`` at 1, which opens
 every clock gate and bypasses both reset synchronisers. Run 01 was placed without scan flops.
 
+Once the clock tree is built, the chains are stitched again along its leaves. A shift link has no logic, so it
+misses hold whenever its capture flop is clocked later than its launch flop by more than the flop's own delay,
+and in the placement order of run 08 such links between leaves carried 10,264 of the 14,771 hold buffers. The
+clock tree stage takes the leaves along a serpentine of their centres in groups of eight, orders each group by
+clock arrival, latest first, and links the flops leaf by leaf. Every link inside a leaf or between two leaves of a
+group then runs from a later or equal clock to an earlier one, and only the link into the next group can still
+need buffers. Each chain starts wherever its first leaf lies, since reversing a chain would turn all its links
+round. Run 09 has 911 hold buffers on scan links.
+
 
 Sizing
 ======
@@ -947,9 +956,21 @@ short of it. No macro or pin lies within 10 um of it.
 Signals route on M2 to M7. M8 and M9 carry power only and are fed from above. Since the macro obstructions stop
 at M4, M5 to M7 route over the macros.
 
-Spare cells are planned as islands, one next to the engines' drop compares and threshold registers, one next to
-the central grant, and a few across the rest, with spare flops on existing clock-gate leaves and scan chains, so
-that both ECOs fit within 300 changed instances without touching the clock tree. Run 01 has none yet.
+Spare cells stand in islands where an ECO is likely: beside the dispatch's threshold registers, each engine's
+drop compare, the central grant, the result queue, the window write path, the statistics, the solver and the
+register file. Each island has two INVx2, a BUFx4, two NAND2x1, two NOR2x1, an AOI22x1, an OAI22x1 and an
+XOR2x1 with their inputs on one tie cell, and four spare flops (eight beside the threshold registers and in the
+register file, one byte of a new register each). The gates are kept by dont_touch. The flops are SDFHx1 cells on
+the free clock, with their data input tied low, and sit on the scan chains.
+
+The spare flops were first hung on the nearest clock-gate leaf. Such a flop keeps its state while its gate is
+closed, so its next state is not a constant, and the sign-off equivalence check left 27 of them undecided (run
+08). On the free clock with the data input tied low, the next state is the constant 0, which the check decides
+(a trial on run 08's layout with the flops moved to free leaves). The choice costs the ECOs little. A new
+register with an enable takes a spare flop as it stands and a feedback multiplexer, or its clock pin moves to
+an existing clock-gate leaf, which the ECO's sign-off lists as an exception to the frozen clock tree. Either way
+the flop keeps its place on its scan chain, and no clock gate or tree buffer is added. A form with the clock pin
+tied as well was tried on the same layout and left the flops undecided, so it was not taken.
 
 
 Power grid
