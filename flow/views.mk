@@ -1,7 +1,8 @@
-# Hand-off views: abstract, netlist, parasitics, constraints by mode and timing models by corner
+# Hand-off views: layout, abstract, netlist, parasitics, constraints by mode and timing models by mode and corner
 
 VIEWS := $(BUILD)/views
-view_files = $(addprefix $(VIEWS)/$(DESIGN_NAME),.lef .v .spef _func.sdc _shift.sdc _func_slow.lib _func_fast.lib)
+view_files = $(addprefix $(VIEWS)/$(DESIGN_NAME),.gds .lef .v .spef _func.sdc _shift.sdc \
+  _func_slow.lib _func_fast.lib _shift_slow.lib _shift_fast.lib)
 
 .PHONY: views
 
@@ -18,7 +19,11 @@ endef
 $(VIEWS)/$(DESIGN_NAME).lef: $(BUILD)/6_final.odb flow/views.tcl
 	$(call run_view,abstract,VIEW_KIND=abstract)
 
-# Netlist and parasitics as the final stage wrote them
+# Layout, netlist and parasitics as the final stage and the GDS merge wrote them
+$(VIEWS)/$(DESIGN_NAME).gds: $(BUILD)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
 $(addprefix $(VIEWS)/$(DESIGN_NAME).,v spef): $(VIEWS)/$(DESIGN_NAME).%: $(BUILD)/6_final.odb
 	@mkdir -p $(@D)
 	cp $(BUILD)/6_final.$* $@
@@ -33,9 +38,12 @@ $(VIEWS)/$(DESIGN_NAME)_%.sdc: constraints/%.sdc $(BUILD)/6_final.odb flow/views
 # Timing models
 # The models are written without the inputs' driving cell, because write_timing_model can count the clock
 # port's driver (about 25 ps) into every arc, and the top times its own drivers anyway.
-$(VIEWS)/model_func.sdc: constraints/func.sdc
+$(VIEWS)/model_%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
 	grep -v '^\s*set_driving_cell' $< > $@
 
 $(VIEWS)/$(DESIGN_NAME)_func_%.lib: $(VIEWS)/model_func.sdc $(BUILD)/6_final.odb flow/views.tcl
-	$(call run_view,func_$*,VIEW_KIND=liberty VIEW_CORNER=$* VIEW_SDC=$<)
+	$(call run_view,func_$*,VIEW_KIND=liberty VIEW_MODE=func VIEW_CORNER=$* VIEW_SDC=$<)
+
+$(VIEWS)/$(DESIGN_NAME)_shift_%.lib: $(VIEWS)/model_shift.sdc $(BUILD)/6_final.odb flow/views.tcl
+	$(call run_view,shift_$*,VIEW_KIND=liberty VIEW_MODE=shift VIEW_CORNER=$* VIEW_SDC=$<)

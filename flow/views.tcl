@@ -55,6 +55,6 @@ if {$view eq "constraints"} {
 }
 if {$view eq "liberty"} {
     set corner [lindex $corners 0]
-    write_timing_model -scene $corner -library_name $::env(DESIGN_NAME)_func_$corner \
+    write_timing_model -scene $corner -library_name $::env(DESIGN_NAME)_$::env(VIEW_MODE)_$corner \
         -cell_name $::env(DESIGN_NAME) $output
 }
