@@ -651,7 +651,7 @@ Ordering and collisions
      - The candidate accepted first wins, including a best held from an earlier round of the same block. The
        outcome does not depend on finishing order, engine index or arbitration scheme.
    * - Results of both contexts ready in the same cycle
-     - The order between the two contexts is free. Each context's results stay in round order.
+     - The round that started first leaves first. Each context's results stay in round order.
    * - A round larger than ``ENGINES``, a ``round_size`` of 0, or a count that does not match ``round_size``
      - Illegal. The behaviour is undefined. The testbench asserts against it on the candidate port, and the
        dispatch asserts that every round's last flag comes with its round size.

@@ -130,8 +130,11 @@ that is 48, which is exactly the requirement's bound, and the workload run measu
 49. No stage can be added on the path from candidate to result without missing the bound.
 
 The bound covers every candidate of a round of up to ``ENGINES`` candidates transferred on consecutive cycles
-whose reads meet no refusal, with ``res_ready`` high. If both contexts push a result in the same cycle, context 1's
-result leaves one cycle later. A round sent with gaps between its candidates is outside the bound. Its result
+whose reads meet no refusal, with ``res_ready`` high. If both contexts push a result in the same cycle, the
+round that started first leaves first. The younger round started at least two cycles after the older one, so it
+still meets the bound one cycle later. An earlier version put context 0 first in that case, and a round of
+context 1 then came out at 49 cycles when the other context's short round was dropped early enough to finish
+with it (*Design review*, D1). A round sent with gaps between its candidates is outside the bound. Its result
 still comes 45 cycles after its last candidate, so its first candidate can see more than 48.
 
 Throughput

@@ -135,6 +135,7 @@ module wpe_dispatch
   logic [OWED_W-1:0] owed_q;
   logic              starting;
   logic              room;
+  logic              newest_ctx_q;
 
   assign starting = in_valid_q & in_first_q;
 
@@ -307,6 +308,7 @@ module wpe_dispatch
     .scan_en   (scan_en),
     .push      (push),
     .push_data (result),
+    .newest    (newest_ctx_q),
     .out_valid (res_valid),
     .out_ready (res_ready),
     .out_data  (res_data)
@@ -318,6 +320,17 @@ module wpe_dispatch
       owed_q <= '0;
     end else begin
       owed_q <= owed_q + OWED_W'(starting) - OWED_W'(pop);
+    end
+  end
+
+  // Context of the latest round start
+  // When both contexts push in one cycle, the other context's round is the older one and goes first, so that
+  // its result is not held a cycle behind the younger round's.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      newest_ctx_q <= 1'b0;
+    end else if (starting) begin
+      newest_ctx_q <= in_ctx;
     end
   end
 

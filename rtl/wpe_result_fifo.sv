@@ -1,5 +1,6 @@
 // Result queue. Entry 0 is the output register, and both contexts can push in
-// the same cycle (context 0 first). A pop shifts the queue down by one.
+// the same cycle, the older round first (the context other than newest). A pop
+// shifts the queue down by one.
 module wpe_result_fifo #(
   parameter int DEPTH = 4,
   parameter int WIDTH = 64
@@ -10,6 +11,7 @@ module wpe_result_fifo #(
 
   input  logic [1:0]            push,
   input  logic [1:0][WIDTH-1:0] push_data,
+  input  logic                  newest,
 
   output logic                  out_valid,
   input  logic                  out_ready,
@@ -33,7 +35,7 @@ module wpe_result_fifo #(
 
   // Slot kept + 0 takes the first push, kept + 1 the second of two
   assign place = {push[0] & push[1], push[0] | push[1]};
-  assign place_data = {1'b1, ~push[0]};
+  assign place_data = (push[0] & push[1]) ? {newest, ~newest} : {1'b1, ~push[0]};
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     logic             shift;
