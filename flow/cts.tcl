@@ -86,14 +86,14 @@ puts "cts: [llength $macro_pins] SRAM clock pins hung beside [llength $leaves] r
 # Port registers to the mean
 # The port budgets count from the registers' mean clock arrival, and sign-off holds every port register
 # within 30 ps of it. The tree builder does not know which registers those are, so a port register whose leaf
-# comes more than 8 ps late moves up to the net that feeds its leaf buffer, one buffer delay earlier, for up to
-# three rounds, because some leaves hang below other leaves. A register only moves to a net that a tree buffer
-# drives: hung straight on a clock gate's output, 160 statistics registers broke the 60 ps clock slew limit
-# (run 07).
+# comes more than 8 ps late is clocked from the net that feeds its leaf buffer, for up to three rounds, because
+# some leaves hang below other leaves. Only a net that a tree buffer drives serves: hung straight on a clock
+# gate's output, 160 statistics registers broke the 60 ps clock slew limit (run 07).
 set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_SDC)
 estimate_parasitics -placement
 source [file join [file dirname [info script]] port_registers.tcl]
+source [file join [file dirname [info script]] scan_stitch.tcl]
 
 proc register_arrivals {} {
     set arrivals {}
@@ -119,31 +119,75 @@ set instances [dict create]
 foreach inst [$block getInsts] {
     dict set instances [string map {\\ {}} [$inst getName]] $inst
 }
+# Late port registers that share a leaf's feed net are hung together on a buffer of their own, a copy of the leaf
+# buffer placed at their centre and fed from that net, so that they are clocked ahead of their old leaf without
+# loading the trunk. In run 09 they were moved onto the feed net itself, and eight registers on one trunk net
+# broke the 60 ps clock slew limit and came out up to 75 ps early. A register that the buffer leaves further
+# from the mean than before goes back to its leaf, and each register moves once at most.
 set moved 0
+set settled {}
+set port_buffers 0
 for {set round 1} {$round <= 3} {incr round} {
-    set moves 0
+    set groups {}
     foreach {link patterns clock} $links {
         foreach name [port_registers $patterns] {
             set offset [expr {[dict get $arrivals $name] - [dict get $arrivals mean_$clock]}]
-            if {$offset <= 8.0} continue
+            if {$offset <= 8.0 || [dict exists $settled $name]} continue
             set clock_pin [[dict get $instances $name] findITerm CLK]
             set leaf [[$clock_pin getNet] getFirstOutput]
             if {$leaf eq "NULL" || ![string match BUF* [[[$leaf getInst] getMaster] getName]]} continue
             set feed [[[$leaf getInst] findITerm A] getNet]
             set feeder [$feed getFirstOutput]
             if {$feeder eq "NULL" || ![string match BUF* [[[$feeder getInst] getMaster] getName]]} continue
-            $clock_pin disconnect
-            $clock_pin connect $feed
-            puts [format "cts: %s port register %s, %+.1f ps from the mean, moved to %s" $link $name $offset \
-                [$feed getName]]
-            incr moves
+            dict lappend groups [list $feed [[$leaf getInst] getMaster]] \
+                [list $link $name $clock $offset [$clock_pin getNet]]
+            dict set settled $name 1
         }
     }
-    if {!$moves} break
-    incr moved $moves
+    if {![dict size $groups]} break
+    set moves {}
+    dict for {key members} $groups {
+        lassign $key feed master
+        set pins [lmap member $members {[dict get $instances [lindex $member 1]] findITerm CLK}]
+        lassign [mean [lmap pin $pins {centre [$pin getInst]}]] x y
+        set buffer [odb::dbInst_create $block $master port_clock_buffer_$port_buffers]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set net [odb::dbNet_create $block port_clock_$port_buffers]
+        [$buffer findITerm A] connect $feed
+        [$buffer findITerm Y] connect $net
+        foreach pin $pins member $members {
+            $pin disconnect
+            $pin connect $net
+            lappend moves $member
+            puts [format "cts: %s port register %s, %+.1f ps from the mean, hung on %s from %s" \
+                [lindex $member 0] [lindex $member 1] [lindex $member 3] [$buffer getName] [$feed getName]]
+        }
+        incr port_buffers
+    }
     read_sdc $::env(LAYOUT_SDC)
     estimate_parasitics -placement
     set arrivals [register_arrivals]
+    set undone 0
+    foreach move $moves {
+        lassign $move link name clock offset previous
+        set now [expr {[dict get $arrivals $name] - [dict get $arrivals mean_$clock]}]
+        if {abs($now) > abs($offset)} {
+            set clock_pin [[dict get $instances $name] findITerm CLK]
+            $clock_pin disconnect
+            $clock_pin connect $previous
+            puts [format "cts: %s port register %s back on its leaf, %+.1f ps from the mean on the buffer" \
+                $link $name $now]
+            incr undone
+        } else {
+            incr moved
+        }
+    }
+    if {$undone} {
+        read_sdc $::env(LAYOUT_SDC)
+        estimate_parasitics -placement
+        set arrivals [register_arrivals]
+    }
 }
 foreach {link patterns clock} $links {
     set worst 0.0
@@ -155,7 +199,7 @@ foreach {link patterns clock} $links {
     }
     puts [format "cts: %s port registers within %+.1f ps of the mean" $link $worst]
 }
-puts "cts: $moved port registers moved up the tree"
+puts "cts: $moved port registers on $port_buffers buffers of their own"
 # Scan chains along the tree
 # A shift link whose capture flop is clocked later than its launch flop needs hold buffers. In the placement
 # order of run 08 two thirds of all hold buffers (9,935 of 14,771) sat on links between two leaves, and almost
@@ -164,7 +208,6 @@ puts "cts: $moved port registers moved up the tree"
 # clock arrival, latest first, so that a link between leaves goes from a later to an earlier clock. Only the
 # link from one group of eight to the next can still need a buffer. The chains keep their lengths, and each
 # starts wherever its first leaf lies, because reversing a chain would turn every link the wrong way.
-source [file join [file dirname [info script]] scan_stitch.tcl]
 set removed [unstitch_chains]
 set domain_of [clock_domains]
 set leaf_members {}
