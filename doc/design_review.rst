@@ -258,6 +258,68 @@ are numbered C1 to C3 with a letter for each point.
      - \-
      - text only
 
+Review of the late changes
+==========================
+
+The same four parts then went to a reviewer who had only the requirements and the two specifications: the reset
+synchronisers with the early port stage, ``cand_ready`` decided a cycle ahead, the two-pass solver, and the spare
+cells for both ECOs. The review worked by reading, arithmetic and a cycle model of the dispatch, engines, contexts,
+result queue and grant transcribed from the RTL, and a bit-width model of the solver. Findings are D1 to D4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 25 15 15
+
+   * - ID
+     - Finding
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Result
+   * - D1
+     - Rounds A (context 0, four candidates, cycles 0 to 3) and B (context 1, four candidates, 32 to 35) cost 0,
+       and round C (context 0, one candidate, cycle 64) is dropped at position 2. C and B push in the same cycle,
+       79, and the queue put context 0 first, so B's result came in cycle 81, 49 cycles after B0, with no refused
+       read and ``res_ready`` high. The model found 2 such rounds in 10,990 random ones with drops.
+     - serious
+     - Fixed in the RTL. The dispatch keeps the context of the latest round start, and when both contexts push,
+       the other one goes first. The younger round then leaves at most 47 cycles after its first candidate.
+     - bench run ``push_tie`` (the stimulus above, latency of every round checked)
+     - see Testbench runs
+   * - D2
+     - The 4 pairs per 32 cycles hold only for rounds of ``ENGINES`` candidates on alternating contexts. Rounds of
+       1 to 3 give 1.42, 2.78 and 3.10 pairs per 32 cycles on two contexts.
+     - note
+     - The specification's Throughput section states the condition. The requirement gives the figure for the
+       engine count, which the workload run measures.
+     - workload run
+     - text only
+   * - D3
+     - The interface specification allowed ``STATS_SLOT`` to change only while nothing is busy, so a picture
+       during a solve always wrote the solver's current slot. With two passes that can wrap a weight (2.5
+       written as 0.5).
+     - minor
+     - Specification only. The solver copies ``STATS_SLOT`` when it starts and the statistics read it only at a
+       picture's first beat, so it may now be written at any time, and software points the next picture at a
+       slot that the solve does not read.
+     - bench run ``solve_overlap``
+     - see Testbench runs
+   * - D4
+     - The spare gates (two XOR2, one AOI22 and one OAI22 an island) are far fewer than the ECOs' new logic: about
+       100 to 180 instances for the cost margin (two 18-bit saturating adds and an 8-bit register with its
+       multiplexers) and 55 to 60 for the rotation. The four islands beside the drop compares serve neither ECO.
+       The spare flops are enough.
+     - minor
+     - Not restocked. Each ECO places new cells, which the 300-instance budget allows, and takes spare flops and
+       spare gates where they fit. The ECO run records count what was added, resized and moved.
+     - ECO run records
+     - see the ECO records
+
+The review also worked through what holds. Both reset edges land as the specification states, and a write cut
+by ``hresetn`` lands once or not at all. At the minimum length the core's reset flag stays up for at least 10.1
+ns. No candidate waits inside the block or is lost in 3,000 random streams with drops and back-pressure. The
+solver's arithmetic matches the specification on 20,000 random and extreme moment sets.
+
 Testbench runs
 ==============
 

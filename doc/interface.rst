@@ -536,7 +536,11 @@ is cleared when the next ``SOLVE`` starts. A write to ``SOLVE`` while ``solver_b
 
 The solver writes ``DENOM`` and the ``WEIGHT_k`` entries of the slots it solved. Entries of slots it did not solve
 keep their values, and so does ``DENOM`` if it solved none. Software programs ``PIC_SIZE`` and ``REGION`` before the
-first picture and changes them, and ``STATS_SLOT``, only while ``stats_busy`` and ``solver_busy`` are 0.
+first picture and changes them only while ``stats_busy`` and ``solver_busy`` are 0. ``STATS_SLOT`` can be written at
+any time. The statistics take it at a picture's first beat, and the solver copies it when a ``SOLVE`` starts, so a
+write takes effect at the next picture and the next solve. A picture can run during a solve when it writes a slot
+that is neither the solver's current slot nor in its mask. With three references in the mask no such slot is
+left, and that solve must end before the next picture starts.
 
 A write to ``STATS_ADDR`` reads statistics macro ``3 x slot + macro`` at the address given. The word is in
 ``STATS_LO`` and ``STATS_HI`` for the next register access, because an access to ``STATS_ADDR``, ``STATS_LO`` or

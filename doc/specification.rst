@@ -151,6 +151,10 @@ A context gets its result 48 cycles after its round started, and its next round 
 block alone therefore cannot keep the engines busy, which is why the block has two contexts and the motion
 estimator alternates two blocks.
 
+The figure holds for rounds of ``ENGINES`` candidates on alternating contexts. A smaller round leaves engines
+idle while its context waits for the result, so rounds of one, two and three candidates on two contexts give
+about 1.42, 2.78 and 3.10 pairs per 32 cycles (*Design review*, D2).
+
 
 Window and CTU buffers
 ======================
