@@ -637,7 +637,8 @@ Ordering and collisions
      - One read serves both, and neither waits.
    * - Two engines read one bank or CTU macro at different addresses in one cycle
      - The lower-index engine is granted and the other repeats the position in the next cycle. Costs and results
-       do not change. The result comes later by the refused cycles, and the latency bound no longer applies.
+       do not change. Each pair finishes later by its own refused cycles, and the result
+       follows the last pair of the round to finish. The latency bound no longer applies.
    * - A DMA write meets an engine read of the same macro in one cycle
      - The write wins and the engine repeats the read a cycle later. A write to another word of the macro only
        delays the pair. A write to a word that a pair in flight reads makes that pair's cost undefined, because
