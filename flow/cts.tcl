@@ -199,7 +199,8 @@ foreach {link patterns clock} $links {
     }
     puts [format "cts: %s port registers within %+.1f ps of the mean" $link $worst]
 }
-puts "cts: $moved port registers on $port_buffers buffers of their own"
+# A buffer whose registers all went back drives nothing, and the scan stitching below sweeps it away.
+puts "cts: $moved port registers on buffers of their own ($port_buffers made)"
 # Scan chains along the tree
 # A shift link whose capture flop is clocked later than its launch flop needs hold buffers. In the placement
 # order of run 08 two thirds of all hold buffers (9,935 of 14,771) sat on links between two leaves, and almost
