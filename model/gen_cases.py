@@ -1,5 +1,6 @@
 """Generates the testbench case files under tests/cases/ from the reference model."""
 
+import itertools
 import random
 import shutil
 import sys
@@ -131,24 +132,49 @@ def check_trace(trace):
         assert low <= rnd.completed <= high, "completed count outside its range"
 
 
-def write_candidate_case(name, beats, weights, stream):
-    buffers = wm.Buffers()
-    buffers.apply(beats)
-    trace = wm.BlockModel(buffers, weights).run(stream)
-    check_trace(trace)
-    folder = new_case(name)
-
-    write_hex(folder, "ahb.hex", 11, register_entries(weights.register_writes()))
-    write_hex(folder, "win.hex", 36, [(dest << 139) | (addr << 128) | data for dest, addr, data in beats])
-    write_hex(folder, "cand.hex", 20, [(gap << 64) | cand.pack() for gap, cand in stream])
-    write_hex(folder, "regs.hex", 11, register_entries(weights.register_writes()))
-
+def write_expected(folder, trace):
+    folder.mkdir(exist_ok=True)
     results = []
     for rnd in sorted(trace.rounds, key=lambda r: r.present):
         low, high = rnd.completed_range()
         results.append((high << 80) | (low << 64) | rnd.result_word())
     write_hex(folder, "res.hex", 24, results)
     write_hex(folder, "timing.hex", 8, [(present << 16) | accept for accept, present in wm.summarize(trace)])
+
+
+def same_results(trace, other):
+    best = [(rnd.ctx, rnd.best[0], rnd.best[2].index) for rnd in trace.rounds]
+    return best == [(rnd.ctx, rnd.best[0], rnd.best[2].index) for rnd in other.rounds]
+
+
+def write_candidate_case(name, beats, weights, stream, revision="base", margins=None, regs=()):
+    buffers = wm.Buffers()
+    buffers.apply(beats)
+    trace = wm.BlockModel(buffers, weights, revision=revision).run(stream, margins=margins)
+    check_trace(trace)
+    folder = new_case(name)
+
+    write_hex(folder, "ahb.hex", 11, register_entries(weights.register_writes()))
+    write_hex(folder, "win.hex", 36, [(dest << 139) | (addr << 128) | data for dest, addr, data in beats])
+    write_hex(folder, "cand.hex", 20, [(gap << 64) | cand.pack() for gap, cand in stream])
+    final = dict(weights.register_writes())
+    final.update(regs)
+    write_hex(folder, "regs.hex", 11, register_entries(list(final.items())))
+    if margins:
+        write_hex(folder, "pause.hex", 15, [(index << 44) | (ADDR_DENOM << 32) | (margin << 8) | weights.denom
+                                            for index, margin in sorted(margins.items())])
+    write_expected(folder, trace)
+
+    # B0 grants in an order that rotates at every block. The best pairs stay the same, but where the
+    # timing or a completed count moves, the case keeps B0's own expectations beside the others.
+    if revision != "b0":
+        rotated = wm.BlockModel(buffers, weights, revision="b0").run(stream, margins=margins)
+        check_trace(rotated)
+        assert same_results(trace, rotated), f"{name}: the rotation changes a result"
+        if wm.summarize(rotated) != wm.summarize(trace) or [r.completed for r in rotated.rounds] != [
+                r.completed for r in trace.rounds]:
+            write_expected(folder / "b0", rotated)
+            print(f"{name}: B0 timing or completed counts differ, written to {name}/b0")
 
     report(name, trace)
     return trace, buffers
@@ -681,6 +707,423 @@ def stats_mid_case():
     for label, registers in (("slots 0 and 3", both), ("slot 0 alone", alone)):
         print(f"stats_mid: after {label}, LOG2_DENOM {registers.denom} DMAX {registers.dmax:#06x} "
               f"deltas {list(registers.deltas)} offsets {list(registers.offsets)}")
+    return geometry, stats, current_slot, ratio_lo, ratio_hi
+
+
+def solve_overlap_case(mid):
+    geometry, stats, current_slot, ratio_lo, ratio_hi = mid
+    rng = random.Random(0x57504703)
+    width, height = 8 * geometry.pic_w, geometry.pic_h
+
+    # Run in the stats_mid run after that case, so slots 0, 1 and 3 hold its pictures. A SOLVE of slot 3
+    # alone, then STATS_SLOT moves to slot 2 and a picture fills it while the solver runs. The solver
+    # took slot 1 as its current picture at the start and must keep it.
+    reference_slot, free_slot = 3, 2
+    assert reference_slot in stats and free_slot not in stats and current_slot not in (reference_slot, free_slot)
+    picture = texture(rng, width, height, base=60, coarse=700, fine=220, noise=10)
+    mask = 1 << reference_slot
+    preset = ws.SolverRegisters((-3, 4, 5, -6), (7, -8, 9, -10), 2)
+    after, solved = ws.solve(stats, current_slot, mask, geometry, ratio_lo, ratio_hi, preset)
+    late, _ = ws.solve({**stats, free_slot: ws.picture_stats(picture, geometry)}, free_slot, mask, geometry,
+                       ratio_lo, ratio_hi, preset)
+    assert not after.solve_error and after.denom != preset.denom and after.dmax
+    assert late != after, "the picture's slot as the current one gives the same registers"
+
+    setup = [(ADDR_STATUS, 0x8), (ADDR_STATS_SLOT, current_slot), (ADDR_RATIO, ratio_lo | (ratio_hi << 8)),
+             (ADDR_DENOM, preset.denom)]
+    setup += [(ADDR_WEIGHT0 + 4 * k, (preset.deltas[k] & 0xFF) | ((preset.offsets[k] & 0xFF) << 8))
+              for k in range(4)]
+    regs = [(ADDR_STATS_SLOT, free_slot)] + solver_reads(after, 0x8)
+    write_stats_case("solve_overlap", geometry, [picture], [free_slot], setup, [(0, ADDR_SOLVE, mask)], regs)
+    print(f"solve_overlap: SOLVE of slot {reference_slot} with slot {current_slot} current, picture into slot "
+          f"{free_slot}: Dmax {solved[reference_slot]['dmax']}, LOG2_DENOM {after.denom} DMAX {after.dmax:#06x} "
+          f"deltas {list(after.deltas)} offsets {list(after.offsets)}")
+
+
+# Cost margin: MARGIN writes in mid-block, drops at the edge of the margin, saturation
+
+MARGIN_GREY = 512
+MARGIN_SPLIT = 96
+
+
+def cost_profile(total, positions=wm.POSITIONS):
+    """Per-sample costs of a 16x16 block that add up to `total` over its first `positions` positions."""
+    samples = 8 * positions
+    block = [[0] * 16 for _ in range(16)]
+    for k in range(samples):
+        position, j = divmod(k, 8)
+        block[position >> 1][8 * (position & 1) + j] = total // samples + (k < total % samples)
+    return block
+
+
+def margin_scene(slots):
+    """Windows and CTU buffers in which every designed pair has the cost it was designed for.
+
+    Left of column 96 both windows and CTU buffer 0 are mid-grey, and an L0 sample raised by 2v adds v to
+    the cost of the pair that covers it. Right of it both windows are white and CTU buffer 1 is black, so
+    a pair there costs up to 261,888, and an L0 sample lowered by 2d takes d off.
+    """
+    windows = [[[MARGIN_GREY if x < MARGIN_SPLIT else wm.SAMPLE_MAX for x in range(wm.WINDOW_WIDTH)]
+                for _ in range(wm.WINDOW_HEIGHT)] for _ in range(2)]
+    for (bright, total, positions, _), (x0, y0) in slots.items():
+        if bright:
+            block, background, step = cost_profile(256 * wm.SAMPLE_MAX - total, positions), wm.SAMPLE_MAX, -2
+        else:
+            block, background, step = cost_profile(total, positions), MARGIN_GREY, 2
+        for i in range(16):
+            for j in range(16):
+                windows[0][y0 + i][x0 + j] = background + step * block[i][j]
+    ctus = [[[level] * wm.CTU_SIZE for _ in range(wm.CTU_SIZE)] for level in (MARGIN_GREY, 0)]
+    return windows, ctus
+
+
+def design_costs(design):
+    """Running costs of a designed pair, position by position."""
+    bright, total, positions, _ = design
+    block = cost_profile(256 * wm.SAMPLE_MAX - total if bright else total, positions)
+    costs = []
+    running = 0
+    for position in range(wm.POSITIONS):
+        row, half = position >> 1, position & 1
+        for value in block[row][8 * half:8 * half + 8]:
+            running += wm.SAMPLE_MAX - value if bright else value
+        costs.append(running)
+    return costs
+
+
+class DesignedModel(wm.BlockModel):
+    """The model with running costs taken from the designs, so that a placement is judged without its scene."""
+
+    def __init__(self, weights, slots, **settings):
+        super().__init__(None, weights, **settings)
+        self.profiles = {slot: design_costs(design) for design, slot in slots.items()}
+
+    def costs(self, cand):
+        return self.profiles[(cand.x0, cand.y0)]
+
+
+def place_margin_rounds(rng, weights, plan, grids):
+    slots, stream, margins, outcomes = {}, [], {}, []
+    for tag, (margin, ctx, first_block, round_block, pairs) in enumerate(plan):
+        for _ in range(1000):
+            trial_slots = dict(slots)
+            free = [[slot for slot in grid if slot not in trial_slots.values()] for grid in grids]
+            for design, _ in pairs:
+                if design not in trial_slots:
+                    trial_slots[design] = free[design[0]].pop(rng.randrange(len(free[design[0]])))
+            x1 = rng.randrange(MARGIN_SPLIT, 177) if pairs[0][0][0] else rng.randrange(MARGIN_SPLIT - 15)
+            reference = (x1, rng.randrange(113))
+            vectors = [trial_slots[design] + reference for design, _ in pairs]
+            trial = stream + make_round(vectors, ctx, first_block, 0x60 + tag, round_block)
+            trial_margins = dict(margins)
+            if margin is not None:
+                trial_margins[len(stream)] = margin
+            trace = DesignedModel(weights, trial_slots, revision="margin").run(trial, margins=trial_margins)
+            want = outcomes + [position for _, position in pairs]
+            if not sum(trace.refusals) and [pair.drop_position for pair in trace.pairs] == want:
+                slots, stream, margins, outcomes = trial_slots, trial, trial_margins, want
+                break
+        else:
+            return None
+    return slots, stream, margins, outcomes
+
+
+def margin_case():
+    rng = random.Random(0x57504507)
+    weights = wm.Weights()
+    best, later = 2048, 2028
+    serial = itertools.count()
+    grey = lambda total, positions=wm.POSITIONS: (0, total, positions, next(serial))
+    bright = lambda total: (1, total, wm.POSITIONS, next(serial))
+    largest = 256 * wm.SAMPLE_MAX
+    done = None
+    block, observer, bright_block = (0, 0, 0), (1, 0, 0), (1, 1, 1)
+
+    # Each round: the MARGIN written before it (None for no write), context, first_block, block, and its
+    # pairs, each with the position at which it must be dropped or None where it completes. Every pair has
+    # a block of the window to itself, and one designed over 12 positions reaches its cost at position 11.
+    # The lone rounds of context 1 are taken as soon as a drop frees an engine, so their timing shows the
+    # cycle of that drop.
+    plan = [
+        (None, 0, 1, block, [(grey(best), done), (grey(best + 52), done)]),
+        (None, 0, 0, block, [(grey(best), done), (grey(best + 1, 12), 11), (grey(best + 40), 31),
+                             (grey(best), done)]),
+        (None, 1, 1, observer, [(bright(259000), done)]),
+        (5, 0, 0, block, [(grey(best + 40), done), (grey(best + 80, 12), done), (grey(best + 81, 12), 11),
+                          (grey(best), done)]),
+        (None, 1, 1, observer, [(bright(259100), done)]),
+        (None, 0, 0, block, [(grey(later), done), (grey(later, 4), done), (grey(later + 50), done)]),
+        (255, 1, 1, bright_block, [(bright(261000), done), (bright(261500), done), (bright(260800), done),
+                                   (bright(largest), done)]),
+        (None, 1, 0, bright_block, [(bright(largest), done), (bright(260000), done)]),
+        (None, 0, 0, block, [(grey(later + 4080), done), (grey(later + 4081, 12), 11)]),
+        (0, 0, 0, block, [(grey(later + 1), 31), (grey(later), done)]),
+        (1, 0, 0, block, [(grey(later + 40), 31), (grey(later + 16, 12), done), (grey(later + 17, 12), 11)]),
+        (None, 1, 1, observer, [(bright(259200), done)]),
+    ]
+
+    # Rounds are placed one at a time, each on free block positions and with one L1 vector for the round,
+    # drawn until the stream so far meets no refused read. Where a round finds none, the placement starts
+    # again.
+    grids = ([(x, y) for x in range(0, MARGIN_SPLIT - 15, 16) for y in range(0, 113, 16)],
+             [(x, y) for x in range(MARGIN_SPLIT, 177, 16) for y in range(0, 113, 16)])
+    for _ in range(20):
+        placed = place_margin_rounds(rng, weights, plan, grids)
+        if placed:
+            break
+    else:
+        sys.exit("margin: no placement without refused reads")
+    slots, stream, margins, outcomes = placed
+
+    windows, ctus = margin_scene(slots)
+    words = set()
+    for _, cand in stream:
+        words |= wm.pair_words(cand)
+    beats = wm.fill_beats(windows, ctus, words)
+    last_margin = margins[max(margins)]
+    trace, buffers = write_candidate_case("margin", beats, weights, stream, revision="margin", margins=margins,
+                                          regs=[(ADDR_DENOM, last_margin << 8)])
+    assert [pair.drop_position for pair in trace.pairs] == outcomes
+
+    # The base design takes no MARGIN, so the same stream with the margin left at 0 must come out otherwise.
+    unchanged = wm.BlockModel(buffers, weights, revision="margin").run(stream)
+    assert [r.completed for r in unchanged.rounds] != [r.completed for r in trace.rounds]
+    for rnd, other in zip(trace.rounds, unchanged.rounds):
+        states = ["done" if p.finished is not None else f"drop@{p.drop_position}" for p in rnd.pairs]
+        print(f"margin: ctx {rnd.ctx} tag {rnd.last.cand.tag:#04x} MARGIN {rnd.margin} costs "
+              f"{[p.cost for p in rnd.pairs]} {states} best {rnd.best[0]} completed {rnd.completed} "
+              f"range {rnd.completed_range()}, {other.completed} with MARGIN 0")
+
+
+# Rotating grant: one conflict under every lead, and the cost of every pair
+
+def rotate_case():
+    rng = random.Random(0x57504505)
+    scene = Scene(rng)
+    weights = wm.Weights()
+    beats = wm.fill_beats(scene.windows, scene.ctus)
+    buffers = wm.Buffers()
+    buffers.apply(beats)
+    model = wm.BlockModel(buffers, weights)
+
+    # A round of four on rows four or eight apart, in which every engine meets others in a bank. With
+    # engine k first in line, engine k is never refused, and under the fixed order engines 1 to 3 all are.
+    # Each lead gives the round its own latency or completed count, so the ports show which one was in force.
+    block = (1, 2, 1)
+    found = None
+    for _ in range(20000):
+        x0, y0, x1, y1 = rng.randrange(20, 150), rng.randrange(0, 80), rng.randrange(20, 150), rng.randrange(0, 80)
+        rows = [[0] + [rng.choice((0, 4, 8)) for _ in range(3)] for _ in range(2)]
+        vectors = [(x0 + rng.randint(-1, 1), y0 + a, x1 + rng.randint(-1, 1), y1 + b) for a, b in zip(*rows)]
+        if len(set(vectors)) < wm.ENGINES:
+            continue
+        stream = make_round(vectors, 0, 1, 0x70, block)
+        runs = [wm.BlockModel(buffers, weights, priority=rotating(k)).run(stream) for k in range(wm.ENGINES)]
+        if any(run.pairs[k].refusals for k, run in enumerate(runs)):
+            continue
+        if not all(runs[0].pairs[k].refusals for k in range(1, wm.ENGINES)):
+            continue
+        seen = {(run.rounds[0].present - run.pairs[0].accept, run.rounds[0].completed) for run in runs}
+        if len(seen) == wm.ENGINES:
+            found = vectors
+            break
+    assert found, "rotate: no round that each lead ends otherwise"
+    turns = []
+    for number in range(2 * wm.ENGINES):
+        turns += make_round(found, 0, 1, 0x70 + number, block)
+
+    # Lone pairs of the two contexts in turn, each a new block, so the cost of every pair leaves on res_.
+    # Under the rotation both engines lose some of their conflicts.
+    lone = None
+    for _ in range(5000):
+        center = (rng.randrange(30, 140), rng.randrange(10, 90), rng.randrange(30, 140), rng.randrange(10, 90))
+        stream = []
+        for number in range(8):
+            vector = legal(tuple(v + rng.choice((-24, -12, 0, 12, 24)) + rng.randint(-2, 2) if i % 2 == 0
+                                 else v + rng.randint(-6, 6) for i, v in enumerate(center)))
+            stream += make_round([vector], number % 2, 1, 0x80 + number,
+                                 (number % 2, rng.randrange(4), rng.randrange(4)))
+        trial = wm.BlockModel(buffers, weights, revision="b0").run(stream)
+        losers = [pair.engine for pair in trial.pairs if pair.refusals]
+        if {0, 1} <= set(losers) and min(losers.count(0), losers.count(1)) >= 2:
+            lone = stream
+            break
+    assert lone, "rotate: no lone pairs that both engines hold up"
+    lone[0] = (96, lone[0][1])
+
+    stream = turns + lone
+    words = set()
+    for _, cand in stream:
+        words |= wm.pair_words(cand)
+    trace, _ = write_candidate_case("rotate", wm.fill_beats(scene.windows, scene.ctus, words), weights, stream,
+                                    revision="b0")
+    fixed = model.run(stream)
+    assert same_results(trace, fixed)
+    assert wm.summarize(trace) != wm.summarize(fixed)
+    for number, rnd in enumerate(trace.rounds[:2 * wm.ENGINES]):
+        lead = number % wm.ENGINES
+        assert [pair.engine for pair in rnd.pairs] == list(range(wm.ENGINES)) and not rnd.pairs[lead].refusals
+    for number, (rnd, other) in enumerate(zip(trace.rounds, fixed.rounds)):
+        print(f"rotate: round {number} ctx {rnd.ctx} engines {[p.engine for p in rnd.pairs]} lead "
+              f"{trace.leads[rnd.pairs[0].grants[0]]}, refused {[p.refusals for p in rnd.pairs]} "
+              f"(fixed order {[p.refusals for p in other.pairs]}), latency {rnd.present - rnd.pairs[0].accept} "
+              f"({other.present - other.pairs[0].accept}), completed {rnd.completed} ({other.completed}), "
+              f"cost {rnd.best[0]}")
+
+
+# Refusals: rounds whose last pair alone is refused on window banks
+
+def refusals_case():
+    rng = random.Random(0x57504508)
+    scene = Scene(rng)
+    weights = wm.Weights()
+    beats = wm.fill_beats(scene.windows, scene.ctus)
+    buffers = wm.Buffers()
+    buffers.apply(beats)
+    model = wm.BlockModel(buffers, weights)
+
+    # A round on the lower engines and, two cycles after its last candidate, a lone pair of the other
+    # context on the next engine. The lone pair reads the same window columns four or eight rows away,
+    # so it meets the round in one bank at different addresses and is refused. Its block lies in the
+    # other CTU buffer, so no CTU read clashes and every refusal is a window one. With `lone` false
+    # the round stands alone, its pairs rows four apart, and its own last pair is refused. Either way
+    # only the last pair of each round is refused, the pairs come by falling cost so all complete and
+    # the refused one holds the best, and a wrong word in a repeated read shows in the result.
+    def refused_rounds(size, lone, least, tag):
+        for _ in range(20000):
+            block = (0, rng.randrange(4), rng.randrange(4))
+            x0, x1 = rng.randrange(20, 150), rng.randrange(20, 150)
+            y0, y1 = rng.randrange(8, 90), rng.randrange(8, 90)
+            if lone:
+                vectors = [legal((x0 + rng.randint(-1, 1), y0 + rng.randint(-1, 1), x1 + rng.randint(-1, 1),
+                                  y1 + rng.randint(-1, 1))) for _ in range(size)]
+            else:
+                vectors = [legal((x0, y0 + rng.choice((0, 4, 8)), x1, y1 + rng.choice((0, 4, 8))))
+                           for _ in range(size)]
+            costs = [model.costs(wm.Candidate(*v, 0, 0, *block))[-1] for v in vectors]
+            if len(set(vectors)) < size or len(set(costs)) < size:
+                continue
+            vectors = [v for _, v in sorted(zip(costs, vectors), key=lambda entry: -entry[0])]
+            stream = make_round(vectors, 0, 1, tag, block, gaps=[96] + [0] * (size - 1))
+            if lone:
+                other = legal((x0 + rng.choice((0, 12, -12)), y0 + rng.choice((-8, -4, 4, 8)),
+                               x1 + rng.choice((0, 12, -12)), y1 + rng.choice((-8, -4, 4, 8))))
+                stream += make_round([other], 1, 1, tag + 1, (1, rng.randrange(4), rng.randrange(4)))
+            trial = model.run(stream)
+            if trial.ctu_clashes or any(rnd.completed != rnd.size for rnd in trial.rounds):
+                continue
+            refused = [[pair.refusals for pair in rnd.pairs] for rnd in trial.rounds]
+            if all(sum(counts[:-1]) == 0 for counts in refused) and refused[-1][-1] >= least:
+                return stream
+        sys.exit(f"refusals: no round of {size} with {least} refused cycles on its last pair alone")
+
+    stream = refused_rounds(3, True, 20, 0x60) + refused_rounds(1, True, 4, 0x62) + refused_rounds(2, False, 1, 0x64)
+
+    trace, _ = write_candidate_case("refusals", beats, weights, stream)
+    write_hex(CASES / "refusals", "refused.hex", 4,
+              [pair.refusals for pair in sorted(trace.pairs, key=lambda pair: pair.index)])
+    assert not trace.ctu_clashes
+    for rnd in trace.rounds:
+        refused = [pair.refusals for pair in rnd.pairs]
+        assert wm.back_to_back(rnd) and rnd.completed == rnd.size and rnd.best[2] is rnd.last
+        assert sum(refused[:-1]) == 0 and rnd.present - rnd.pairs[0].accept == 44 + rnd.size + refused[-1]
+        print(f"refusals: ctx {rnd.ctx} round tag {rnd.last.cand.tag:#04x} of {rnd.size} on engines "
+              f"{[pair.engine for pair in rnd.pairs]}, refused cycles per pair {refused}, "
+              f"latency {rnd.present - rnd.pairs[0].accept}")
+
+
+# Handover: a pair dropped while the next pair waits on its engine
+
+def handover_case():
+    rng = random.Random(0x57504509)
+    scene = Scene(rng)
+    weights = wm.Weights()
+    beats = wm.fill_beats(scene.windows, scene.ctus)
+    buffers = wm.Buffers()
+    buffers.apply(beats)
+    model = wm.BlockModel(buffers, weights)
+
+    def costs(vector, block):
+        return model.costs(wm.Candidate(*vector, 0, 0, *block))
+
+    def near(block, spread):
+        return shifted(Scene.truth(block), tuple(rng.randint(-spread, spread) for _ in range(4)))
+
+    # A round of four on engines 0 to 3 keeps all engines busy, and the pair on engine 0 crosses the
+    # block's best at position 22. A lone pair of the other context waits at the port until engine 0
+    # is free within no cycle, so it sits in that engine's next-pair register when the drop arrives
+    # in the cycle of the last position, and it starts from the drop and not from the last grant. Its
+    # L1 run needs a second word at position 0, and its cost is the round's result.
+    block = (0, 2, 1)
+    lone_block = (1, 1, 2)
+    found = None
+    for _ in range(20000):
+        opening = near(block, 1)
+        best = costs(opening, block)[-1]
+        dropping = near(block, rng.randint(2, 8))
+        running = costs(dropping, block)
+        if not running[21] <= best < running[22]:
+            continue
+        others = {near(block, 2) for _ in range(40)} - {opening, dropping}
+        others = [vector for vector in sorted(others) if costs(vector, block)[-1] <= best][:3]
+        lone = near(lone_block, 3)
+        if len(others) < 3 or lone[2] % wm.WORD_SAMPLES <= 4:
+            continue
+        stream = (make_round([opening], 1, 1, 0x70, block) + make_round([dropping] + others, 1, 0, 0x71, block)
+                  + make_round([lone], 0, 1, 0x72, lone_block))
+        trace = model.run(stream)
+        held, waiting = trace.pairs[1], trace.pairs[5]
+        cycle = held.dropped
+        if (held.engine == 0 and waiting.engine == 0 and cycle is not None and held.drop_position == 22
+                and waiting.accept + 2 <= cycle and sum(grant < cycle for grant in held.grants) < wm.POSITIONS
+                and waiting.grants[0] == cycle + 1):
+            found = stream
+            break
+    assert found, "no pair dropped while the next pair waits on its engine"
+    trace, _ = write_candidate_case("handover", beats, weights, found)
+    held, waiting = trace.pairs[1], trace.pairs[5]
+    base = trace.pairs[0].accept
+    print(f"handover: pair 1 dropped at position {held.drop_position} in cycle {held.dropped - base}, pair 5 "
+          f"accepted in {waiting.accept - base} and granted from {waiting.grants[0] - base}, both on engine 0")
+
+
+# Push tie: results of both contexts pushed in one cycle
+
+def push_tie_case():
+    rng = random.Random(0x5750450A)
+    scene = Scene(rng)
+    weights = wm.Weights()
+
+    # Both windows alike, row 1 a copy of row 0 and row 2 unlike row 1 in samples 0 to 7. Block (0, 0) of
+    # CTU buffer 0 is rows 0 to 15 of the window at x = 0, so the pair ((0,0),(0,0)) costs 0 and the pair
+    # ((0,1),(0,1)) costs 0 up to position 1 and more from position 2.
+    window = [row[:] for row in scene.windows[0]]
+    window[1] = window[0][:]
+    window[2][0:8] = [s + 64 if s < 512 else s - 64 for s in window[1][0:8]]
+    windows = [window, [row[:] for row in window]]
+    ctus = [[row[:] for row in ctu] for ctu in scene.ctus]
+    for i in range(16):
+        ctus[0][i][0:16] = window[i][0:16]
+
+    # Rounds A and B open a block on each context, and C on context 0 follows B at once. With A's best of 0
+    # as its threshold, C is dropped at position 2 and pushes its result in the cycle in which B pushes.
+    block = (0, 0, 0)
+    stream = (make_round([(0, 0, 0, 0)] * 4, 0, 1, 0xA0, block) + make_round([(0, 0, 0, 0)] * 4, 1, 1, 0xA1, block)
+              + make_round([(0, 1, 0, 1)], 0, 0, 0xA2, block))
+    words = set()
+    for _, cand in stream:
+        words |= wm.pair_words(cand)
+    trace, _ = write_candidate_case("push_tie", wm.fill_beats(windows, ctus, words), weights, stream)
+
+    first, second, late = trace.rounds
+    base = trace.pairs[0].accept
+    assert [pair.accept - base for pair in first.pairs] == [0, 1, 2, 3]
+    assert [pair.accept - base for pair in second.pairs] == [32, 33, 34, 35]
+    assert not sum(trace.refusals) and late.pairs[0].drop_position == 2 and first.best[0] == 0
+    assert late.ready == second.ready and late.present == second.present + 1
+    assert second.present - second.pairs[0].accept == 48
+    print(f"push_tie: C accepted in cycle {late.pairs[0].accept - base} and dropped at position 2, B and C ready "
+          f"in cycle {second.ready - base}, B presented in {second.present - base} and C in {late.present - base}")
 
 
 def main():
@@ -691,7 +1134,13 @@ def main():
     contexts_case()
     weights_cases()
     stats_small_case()
-    stats_mid_case()
+    mid = stats_mid_case()
+    margin_case()
+    rotate_case()
+    refusals_case()
+    handover_case()
+    push_tie_case()
+    solve_overlap_case(mid)
     total = sum(path.stat().st_size for path in CASES.rglob("*.hex"))
     print(f"case files: {total / 1e6:.2f} MB")
 

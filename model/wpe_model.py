@@ -20,6 +20,13 @@ GRANT_AFTER_ACCEPT = 3
 COMPARE_AFTER_GRANT = 9
 FREE_MARGIN = 3
 RESULT_AFTER_END = 2
+ROTATE_AFTER_ACCEPT = 2
+DRAIN_IDLE = 4
+
+# Revisions: the frozen design, the cost-margin ECO on it, and B0 with both ECOs
+REVISIONS = ("base", "margin", "b0")
+MARGIN_UNIT = 16
+MARGIN_MAX = 255
 
 DEST_L0 = 0
 DEST_L1 = 1
@@ -28,6 +35,11 @@ DEST_CTU0 = 2
 
 def mask(width):
     return (1 << width) - 1
+
+
+def threshold(best, margin=0):
+    """Drop threshold: the best cost plus 16 x MARGIN, held at the all-ones cost."""
+    return min(COST_NONE, best + MARGIN_UNIT * margin)
 
 
 # Link fields
@@ -319,11 +331,12 @@ class Pair:
 
 
 class Round:
-    def __init__(self, ctx, size, first_block, best_before):
+    def __init__(self, ctx, size, first_block, best_before, margin=0):
         self.ctx = ctx
         self.size = size
         self.first_block = first_block
         self.best_before = best_before
+        self.margin = margin
         self.pairs = []
         self.best = None
         self.completed = 0
@@ -335,9 +348,10 @@ class Round:
         return self.pairs[-1]
 
     def completed_range(self):
-        final = self.best[0]
-        low = sum(pair.cost <= final for pair in self.pairs)
-        high = sum(pair.cost <= self.best_before for pair in self.pairs)
+        low_limit = threshold(self.best[0], self.margin)
+        high_limit = threshold(self.best_before, self.margin)
+        low = sum(pair.cost <= low_limit for pair in self.pairs)
+        high = sum(pair.cost <= high_limit for pair in self.pairs)
         return low, high
 
     def result_word(self):
@@ -380,6 +394,10 @@ def fixed_priority(engines):
     return lambda cycle: order
 
 
+def rotated_order(lead, engines=ENGINES):
+    return [(lead + k) % engines for k in range(engines)]
+
+
 class Trace:
     def __init__(self):
         self.pairs = []
@@ -387,6 +405,8 @@ class Trace:
         self.refusals = []
         self.shared_reads = []
         self.ctu_clashes = []
+        self.segments = [0]
+        self.leads = {}
 
     def accept_times(self):
         return [pair.accept for pair in self.pairs]
@@ -397,12 +417,22 @@ class BlockModel:
 
     The stream is a list of (gap, Candidate). Candidate i is offered `gap` cycles after the
     cycle in which candidate i-1 was accepted, plus one.
+
+    `revision` is one of REVISIONS. From "margin" on, the threshold adds 16 x `margin`. In "b0"
+    the grant order rotates by one engine at every block unless `priority` is given.
     """
 
-    def __init__(self, buffers, weights, engines=ENGINES, priority=None, writes=None, queue_depth=4):
+    def __init__(self, buffers, weights, engines=ENGINES, priority=None, writes=None, queue_depth=4,
+                 revision="base", margin=0):
+        assert revision in REVISIONS, f"revision {revision}"
+        assert revision != "base" or margin == 0, "the base revision has no cost margin"
+        assert 0 <= margin <= MARGIN_MAX
         self.buffers = buffers
         self.weights = weights
         self.engine_count = engines
+        self.revision = revision
+        self.margin = margin
+        self.rotate = revision == "b0" and priority is None
         self.priority = priority or fixed_priority(engines)
         self.writes = writes or {}
         self.queue_depth = queue_depth
@@ -447,8 +477,17 @@ class BlockModel:
         fits = all(sum(predicted[e] <= FREE_MARGIN + k for e in allowed) >= k + 1 for k in range(size))
         return fits and idle and owed < self.queue_depth, choice
 
-    def run(self, stream, limit=200000):
+    def run(self, stream, limit=200000, margins=None):
+        """Runs the stream. `margins` maps a candidate index to a MARGIN write made before that
+        candidate is offered, once every earlier result has left; its gap then counts from the write.
+        """
         self.check_rounds(stream)
+        margins = dict(margins or {})
+        assert self.revision != "base" or not margins, "the base revision has no cost margin"
+        assert all(0 <= value <= MARGIN_MAX for value in margins.values())
+        margin = self.margin
+        lead = self.engine_count - 1
+        rotations = []
         trace = Trace()
         trace.refusals = [0] * self.engine_count
         engines = [Engine() for _ in range(self.engine_count)]
@@ -468,9 +507,18 @@ class BlockModel:
             resets = set()
             remaining = [engine.remaining() for engine in engines]
 
+            # MARGIN write once the stream has drained
+            if next_index in margins and not queue and all(ctx.round is None for ctx in contexts):
+                margin = margins.pop(next_index)
+                offer = cycle + DRAIN_IDLE + stream[next_index][0]
+                if next_index:
+                    trace.segments.append(next_index)
+
             # Acceptance
             accepted = None
-            offered = stream[next_index][1] if next_index < len(stream) and cycle >= offer else None
+            offered = None
+            if next_index < len(stream) and cycle >= offer and next_index not in margins:
+                offered = stream[next_index][1]
             if offered is not None and ready:
                 cand = offered
                 context = contexts[cand.ctx]
@@ -478,8 +526,9 @@ class BlockModel:
                     assert context.round is None and cycle >= context.result_ready
                     if cand.first_block:
                         resets.add(cand.ctx)
+                        rotations.append(cycle + ROTATE_AFTER_ACCEPT)
                     best_before = COST_NONE if cand.first_block else context.best[0]
-                    context.round = Round(cand.ctx, cand.round_size, cand.first_block, best_before)
+                    context.round = Round(cand.ctx, cand.round_size, cand.first_block, best_before, margin)
                     trace.rounds.append(context.round)
                 assert remaining[choice] is not None
                 pair = Pair(next_index, cand, seq, cycle, choice, self.costs(cand))
@@ -509,7 +558,15 @@ class BlockModel:
                     engine.current, engine.waiting = waiting, None
                 if engine.current is not None:
                     requests[index] = position_reads(engine.current.cand, engine.current.position)
-            granted, shared = grant(requests, self.priority(cycle), self.writes.get(cycle, ()))
+            while rotations and rotations[0] <= cycle:
+                rotations.pop(0)
+                lead = (lead + 1) % self.engine_count
+            if self.rotate:
+                order = rotated_order(lead, self.engine_count)
+                trace.leads[cycle] = lead
+            else:
+                order = self.priority(cycle)
+            granted, shared = grant(requests, order, self.writes.get(cycle, ()))
             trace.shared_reads.extend((cycle, macro) for macro in shared)
             for index in set(requests) - granted:
                 for macro, addr in requests[index]:
@@ -544,10 +601,11 @@ class BlockModel:
 
             # Register updates at the end of the cycle. The threshold copies the best one cycle after
             # the select writes it, so drop compares see a new best two cycles after its select.
+            done = []
             for ctx, context in enumerate(contexts):
                 best = min([context.best] + [(pair.cost, pair.seq, pair) for pair in finishing[ctx]],
                            key=lambda entry: entry[:2])
-                context.threshold = context.best[0]
+                context.threshold = threshold(context.best[0], margin)
                 context.best = best
                 if ctx in resets:
                     assert not finishing[ctx]
@@ -560,7 +618,10 @@ class BlockModel:
                     current_round.ready = cycle + RESULT_AFTER_END
                     context.result_ready = current_round.ready
                     context.round = None
-                    queue.append(current_round)
+                    done.append(current_round)
+
+            # When both contexts push in one cycle, the round that started first goes first
+            queue.extend(sorted(done, key=lambda rnd: rnd.pairs[0].accept))
 
             # Result port
             if queue and queue[0].ready <= cycle:
@@ -577,14 +638,18 @@ class BlockModel:
 
 
 def summarize(trace):
-    """(accept, present) per candidate in stream order, counted from the first acceptance."""
-    base = trace.pairs[0].accept
+    """(accept, present) per candidate in stream order, counted from the first acceptance of its
+    segment (the whole stream unless MARGIN writes split it)."""
+    pairs = sorted(trace.pairs, key=lambda p: p.index)
     round_of = {}
     for rnd in trace.rounds:
         for pair in rnd.pairs:
             round_of[pair.index] = rnd
     rows = []
-    for pair in sorted(trace.pairs, key=lambda p: p.index):
+    base = None
+    for pair in pairs:
+        if pair.index in trace.segments:
+            base = pair.accept
         rnd = round_of[pair.index]
         rows.append((pair.accept - base, rnd.present - base))
     return rows

@@ -1827,6 +1827,257 @@ module wpe_tb;
              CORE_ACCESS_WAITS + 2, outcome);
   endtask
 
+  // Refused reads
+  // Every round of the refusals case has all its refused cycles on its last pair, and all its pairs
+  // complete. By the interface specification its result then comes later than that of a round
+  // without refusals by exactly those cycles, so the refused cycles can be read off the latency.
+  localparam int LONE_LATENCY = 45;
+
+  logic [15:0] refused_mem [CAND_DEPTH];
+  int refused_count = 0;
+
+  task automatic test_refusals();
+    string path;
+    int    first;
+    int    last;
+    int    size;
+    int    latency;
+    int    expected;
+    int    seen;
+    int    seen_total;
+    int    rounds;
+
+    test_case("refusals");
+    path = "tests/cases/refusals/refused.hex";
+    refused_mem[0] = '1;
+    if (check_log::readable(path))
+      $readmemh(path, refused_mem);
+    refused_count = entry_count(144'(refused_mem[0]), 16, CAND_DEPTH, path, 1'b1);
+    check(CASE, refused_count == cand_count, $sformatf("refused.hex has %0d entries for %0d candidates",
+                                                       refused_count, cand_count));
+    seen_total = 0;
+    rounds = 0;
+    for (int c = 0; c < 2; c++)
+      for (int r = 0; r < result_seen[c]; r++) begin
+        first = round_first[c][r];
+        last = round_last[c][r];
+        size = last - first + 1;
+        expected = 0;
+        for (int i = first; i <= last && i < refused_count; i++)
+          expected += int'(refused_mem[1 + i]);
+        latency = int'(present_cycle[c][r] - accept_cycle[first]);
+        seen = latency - (LONE_LATENCY + size - 1);
+        check(TIMING, accept_cycle[last] - accept_cycle[first] == longint'(size - 1),
+              $sformatf("refusals: context %0d round %0d was not accepted on consecutive cycles", c, r));
+        check(TIMING, seen == expected,
+              $sformatf("refusals: context %0d round %0d of %0d took %0d cycles, expected %0d plus %0d refused",
+                        c, r, size, latency, LONE_LATENCY + size - 1, expected));
+        $display("refusals: context %0d round %0d of %0d candidates, latency %0d, %0d refused cycles seen", c, r,
+                 size, latency, seen);
+        seen_total += seen;
+        rounds++;
+      end
+    $display("refusals: %0d refused cycles seen over %0d rounds", seen_total, rounds);
+    check(TIMING, seen_total > 0, "refusals: no refused cycle seen in any latency");
+  endtask
+
+  // Register accesses cut by resets
+  // The resets run at their minimum lengths and are first sampled at hclk edge `offset` of the
+  // access, counted from its address phase. At 0 and below the reset comes first, and the address
+  // phase is taken at edge 1 - offset with the reset low. The slave still takes it at the first two.
+  task automatic cut_access(input logic [11:0] addr, input bit write, input logic [31:0] data, input int offset,
+                            input bit core, input bit bus);
+    @(posedge hclk);
+    if (offset < 1) begin
+      fork
+        if (core)
+          core_reset(RESET_CLK_CYCLES, RESET_HCLK_CYCLES);
+        if (bus)
+          bus_reset(RESET_HCLK_CYCLES, RESET_CLK_CYCLES);
+        begin
+          repeat (-offset)
+            @(negedge hclk);
+          pending_access(addr, write, data);
+        end
+      join
+    end else begin
+      pending_access(addr, write, data);
+      repeat (offset - 1)
+        @(posedge hclk);
+      fork
+        if (core)
+          core_reset(RESET_CLK_CYCLES, RESET_HCLK_CYCLES);
+        if (bus)
+          bus_reset(RESET_HCLK_CYCLES, RESET_CLK_CYCLES);
+      join
+    end
+    wait (pending_done);
+    if (bus)
+      wait_bus_ready();
+    if (core)
+      wait_core_seen(20);
+  endtask
+
+  function automatic string status_letter(input int status);
+    return status == OKAY ? "O" : status == ERROR ? "E" : "-";
+  endfunction
+
+  // hresetn alone: writes taken with hresetn already low, and reads at every edge of the transfer
+  task automatic test_reset_ahb_sweep();
+    logic [31:0] ratio;
+    logic [31:0] weight;
+    string       outcome;
+
+    reg_read(ADDR_RATIO, ratio);
+    outcome = "";
+    for (int offset = -1; offset <= 0; offset++) begin
+      cut_access(ADDR_RATIO, 1'b1, ratio ^ 32'h0000_0F0F, offset, 1'b0, 1'b1);
+      outcome = {outcome, status_letter(pending_status)};
+      reg_expect(ADDR_RATIO, ratio, RESET,
+                 $sformatf("RATIO after a write taken at edge %0d with hresetn low", 1 - offset));
+    end
+    $display("reset: writes taken at the second and first edge with hresetn low: %s", outcome);
+
+    weight = 32'h0000_3C5A;
+    reg_write(ADDR_WEIGHT0 + 12'h4, weight);
+    reg_write(ADDR_DENOM, 32'h5);
+    outcome = "";
+    for (int offset = -1; offset <= 13; offset++) begin
+      cut_access(ADDR_WEIGHT0 + 12'h4, 1'b0, '0, offset, 1'b0, 1'b1);
+      outcome = {outcome, status_letter(pending_status)};
+      check(RESET, pending_status != ERROR,
+            $sformatf("read with an AHB reset at edge %0d ended with ERROR", offset));
+      check(RESET, pending_status != OKAY || pending_data == weight,
+            $sformatf("read with an AHB reset at edge %0d returned %h, expected %h", offset, pending_data, weight));
+      reg_expect(ADDR_DENOM, 32'h5, RESET, $sformatf("DENOM after an AHB reset at edge %0d of a read", offset));
+      reg_expect(ADDR_WEIGHT0 + 12'h4, weight, RESET,
+                 $sformatf("WEIGHT_1 after an AHB reset at edge %0d of its read", offset));
+    end
+    $display("reset: read responses with an AHB reset from edge -1 to 13: %s", outcome);
+  endtask
+
+  // A core reset alone in every cycle of a read, and both resets together in every cycle of a
+  // write and of a read
+  task automatic test_reset_sweeps();
+    logic [31:0] weight;
+    logic [31:0] value;
+    string       outcome;
+    string       kind_name;
+    bit          read;
+
+    // The write sweep of test_reset_both steps from a fall before edge -1 to one just after edge 0
+    cut_access(ADDR_RATIO, 1'b1, 32'h0000_4E00, 0, 1'b1, 1'b0);
+    check(RESET, pending_status != ABANDONED, "write with a core reset at edge 0 never ended");
+    reg_expect(ADDR_RATIO, RATIO_RESET, RESET, "RATIO after a core reset at edge 0 of its write");
+
+    outcome = "";
+    for (int offset = -2; offset <= CORE_ACCESS_WAITS + 2; offset++) begin
+      weight = 32'h0000_5A00 + 32'(offset + 2);
+      reg_write(ADDR_WEIGHT0 + 12'h4, weight);
+      cut_access(ADDR_WEIGHT0 + 12'h4, 1'b0, '0, offset, 1'b1, 1'b0);
+      outcome = {outcome, status_letter(pending_status)};
+      check(RESET, pending_status != ABANDONED,
+            $sformatf("read with a core reset at edge %0d never ended", offset));
+      check(RESET, pending_status != OKAY || pending_data == weight || pending_data == 32'h0,
+            $sformatf("read with a core reset at edge %0d returned %h, expected %h or 0", offset, pending_data,
+                      weight));
+      reg_expect(ADDR_WEIGHT0 + 12'h4, 32'h0, RESET,
+                 $sformatf("WEIGHT_1 after a core reset at edge %0d of its read", offset));
+      reg_expect(ADDR_RATIO, RATIO_RESET, RESET, $sformatf("RATIO after a core reset at edge %0d of a read", offset));
+    end
+    $display("reset: read responses with the core reset from edge -2 to %0d: %s", CORE_ACCESS_WAITS + 2, outcome);
+
+    for (int kind = 0; kind < 2; kind++) begin
+      read = kind == 1;
+      kind_name = read ? "read" : "write";
+      outcome = "";
+      for (int offset = -1; offset <= 13; offset++) begin
+        weight = 32'h0000_6B00 + 32'(offset + 1);
+        value = 32'h0000_7C00 + 32'(offset + 1);
+        reg_write(ADDR_WEIGHT0 + 12'h4, weight);
+        cut_access(read ? ADDR_WEIGHT0 + 12'h4 : ADDR_RATIO, !read, value, offset, 1'b1, 1'b1);
+        outcome = {outcome, status_letter(pending_status)};
+        check(RESET, !read || pending_status != OKAY || pending_data == weight || pending_data == 32'h0,
+              $sformatf("read with both resets at edge %0d returned %h, expected %h or 0", offset, pending_data,
+                        weight));
+        reg_expect(ADDR_ID, ID_VALUE, RESET, $sformatf("ID after both resets at edge %0d", offset));
+        reg_expect(ADDR_RATIO, RATIO_RESET, RESET, $sformatf("RATIO after both resets at edge %0d", offset));
+        reg_expect(ADDR_WEIGHT0 + 12'h4, 32'h0, RESET, $sformatf("WEIGHT_1 after both resets at edge %0d", offset));
+        reg_write(ADDR_RATIO, value);
+        reg_expect(ADDR_RATIO, value, RESET, "write after both resets");
+        repeat (16)
+          @(posedge hclk);
+        reg_expect(ADDR_RATIO, value, RESET, "write after both resets, later");
+      end
+      $display("reset: %s responses with both resets from edge -1 to 13: %s", kind_name, outcome);
+    end
+  endtask
+
+  // Both resets at their minimum lengths from the power-up state
+  task automatic start_up_minimum();
+    fork
+      core_reset(RESET_CLK_CYCLES, RESET_HCLK_CYCLES);
+      bus_reset(RESET_HCLK_CYCLES, RESET_CLK_CYCLES);
+    join
+    wait_bus_ready();
+    wait_core_seen(20);
+    @(negedge clk);
+    res_ready = 1'b1;
+    repeat (4)
+      @(posedge clk);
+  endtask
+
+  // Results pushed by both contexts in one cycle
+  // Round C of context 0 is dropped early enough to push its result in the cycle in which round B of
+  // context 1 pushes. B started first, so it must leave first and within the bound. The case meets no
+  // refused read, so every round accepted on consecutive cycles is held to the bound.
+  localparam int LATENCY_BOUND = 48;
+
+  task automatic test_push_tie();
+    int rounds;
+    int latency;
+
+    test_case("push_tie");
+    for (int c = 0; c < 2; c++)
+      for (int r = 0; r < result_seen[c]; r++)
+        for (int d = 0; d < 2; d++)
+          for (int s = 0; s < result_seen[d]; s++)
+            if (expect_entry[c][r] < expect_entry[d][s])
+              check(RESULTS, present_cycle[c][r] < present_cycle[d][s],
+                    $sformatf("push_tie: context %0d result %0d left in cycle %0d, after context %0d result %0d in %0d",
+                              c, r, present_cycle[c][r] - accept_cycle[0], d, s,
+                              present_cycle[d][s] - accept_cycle[0]));
+    latency = largest_latency(rounds);
+    check(TIMING, rounds == round_total[0] + round_total[1],
+          $sformatf("push_tie: %0d of %0d rounds accepted on consecutive cycles", rounds,
+                    round_total[0] + round_total[1]));
+    check(TIMING, latency <= LATENCY_BOUND,
+          $sformatf("push_tie: a round accepted on consecutive cycles took %0d cycles, over %0d", latency,
+                    LATENCY_BOUND));
+    $display("push_tie: largest latency %0d over %0d rounds", latency, rounds);
+  endtask
+
+  // A picture during a solve
+  // The solver copies STATS_SLOT when SOLVE is written, so a picture can fill a slot that the solve
+  // does not read while it runs. Slots 0, 1 and 3 still hold the pictures of stats_mid.
+  task automatic test_solve_overlap();
+    load_writes("solve_overlap");
+    load_pictures("solve_overlap", 1'b1);
+    load_expected("solve_overlap");
+    apply_writes();
+    run_solve_steps("solve_overlap", '1, 1'b1);
+    reg_expect(ADDR_STATUS, STATUS_SOLVER_BUSY, STATS, "solve_overlap: STATUS before the picture");
+    send_pictures(1'b1);
+    wait_status_clear(STATUS_STATS_BUSY, 4000, "statistics");
+    reg_expect(ADDR_STATUS, STATUS_SOLVER_BUSY | STATUS_PICTURE_DONE, STATS,
+               "solve_overlap: STATUS after the picture, with the solve still running");
+    wait_status_clear(STATUS_SOLVER_BUSY, 8000, "solve_overlap SOLVE");
+    $display("solve_overlap: %0d beats during the solve, which ended %0d reads of STATUS after the picture",
+             pic_count, status_reads);
+    check_registers("solve_overlap");
+    check_stats_words(1);
+  endtask
+
   // Watchdog
   longint watchdog_cycles = 1000000;
   int     quiet_limit = 40000;
@@ -1867,7 +2118,10 @@ module wpe_tb;
     // From a random start state the design's own assertions mean nothing until the first reset
     // has gone through the synchronisers, so they are off until then.
     $assertoff;
-    start_up();
+    if (test == "reset_both")
+      start_up_minimum();
+    else
+      start_up();
     $asserton;
     case (test)
       "workload": test_workload();
@@ -1880,6 +2134,19 @@ module wpe_tb;
       "reset_ahb": test_reset_ahb();
       "reset_both": test_reset_both();
       default: fail(CASE, $sformatf("unknown test %s", test));
+    endcase
+
+    // Directed cases added to related runs, since the bench has no run to spare
+    case (test)
+      "conflicts": test_refusals();
+      "contexts": begin
+        test_case("handover");
+        test_push_tie();
+      end
+      "stats_mid": test_solve_overlap();
+      "reset_ahb": test_reset_ahb_sweep();
+      "reset_both": test_reset_sweeps();
+      default: ;
     endcase
     repeat (16)
       @(posedge clk);
