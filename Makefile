@@ -184,3 +184,4 @@ check-floorplan: $(BUILD)/6_final.odb
 	  --require-chains
 include checks.mk
 include flow/views.mk
+include eco/eco.mk

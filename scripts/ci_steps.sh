@@ -61,6 +61,9 @@ if [ "$suite" = ci ]; then
   step function make signoff-function
   step flow make flow
   step early make signoff-early
+  step eco_sources make eco-sources
+  step eco_margin_bench signoff run signoff/wpe_margin.toml --only lock,design,bench --out build/eco/margin/signoff
+  step eco_b0_bench signoff run signoff/wpe_b0.toml --only lock,design,bench --out build/eco/b0/signoff
 else
   step flow make flow gds
   step signoff signoff run signoff/wpe.toml
