@@ -496,7 +496,7 @@ Register map
      - ``DENOM``
      - RW
      - 0
-     - [2:0] ``LOG2_DENOM``
+     - [2:0] ``LOG2_DENOM``. From the margin revision on also [15:8] ``MARGIN``, the cost margin in units of 16
    * - 0x120, 0x124, 0x128, 0x12C
      - ``WEIGHT_0`` to ``WEIGHT_3``
      - RW
@@ -565,6 +565,22 @@ A write to ``STATS_ADDR`` reads statistics macro ``3 x slot + macro`` at the add
      - undefined
      - undefined
 
+Cost margin
+-----------
+
+The margin revision and B0 have the field ``MARGIN`` in ``DENOM[15:8]``, read and write, reset 0. In the base it
+reads 0 and ignores writes, like any unlisted bit. A pair is dropped only when its running cost exceeds its
+context's best plus ``16 x MARGIN``, and that sum is held at 262,143 instead of wrapping. A new block's pairs,
+whose best starts at 262,143, are therefore never dropped before the first of them completes. The best pair and
+its cost never depend on ``MARGIN``, only the completed count does, and with ``MARGIN = 0`` the block behaves
+exactly as the base.
+
+``MARGIN`` shares its register with ``LOG2_DENOM``, so software writes both fields together. The solver writes
+``LOG2_DENOM`` alone and leaves ``MARGIN`` as it is. A write takes effect for the drop compares a few cycles after
+it lands in the core, so it is in force for every compare after its OKAY, and it needs no new round or block. A
+pair running while the write lands is compared under the old margin until then and under the new one after, and a
+pair once dropped stays dropped. Software that wants an exact completed count changes ``MARGIN`` between rounds.
+
 Register crossing
 -----------------
 
@@ -624,6 +640,20 @@ During an AHB reset alone, the links, the statistics and the solver carry on, an
 values.
 
 
+Grant order
+===========
+
+Engines meet in the window and CTU macros, and the engine that waits for another shows at the ports in the timing
+of the results and of ``cand_ready``. When two engines read one macro at different addresses in one cycle, the
+engine ahead in the grant order goes first. In the base and margin revisions that is the lower engine index.
+
+In B0 the order rotates by one engine at every block. A block starts with the first candidate of a round with
+``first_block = 1``, of either context, and the new order applies from the second cycle after that candidate's
+transfer, so to every read of the new block. Counting block starts from 0 after a core reset, block ``n`` takes
+engine ``n mod 4`` first, then ``n + 1 mod 4`` and so on. A core reset puts engine 3 first, so the first block after
+reset has the base order. Every grant until the next block start uses the same order, also for the other context's
+pairs. The rule that gives each candidate its engine is the same in every revision.
+
 Ordering and collisions
 =======================
 
@@ -636,9 +666,9 @@ Ordering and collisions
    * - Two engines read one bank or CTU macro at the same address in one cycle
      - One read serves both, and neither waits.
    * - Two engines read one bank or CTU macro at different addresses in one cycle
-     - The lower-index engine is granted and the other repeats the position in the next cycle. Costs and results
-       do not change. Each pair finishes later by its own refused cycles, and the result
-       follows the last pair of the round to finish. The latency bound no longer applies.
+     - The engine ahead in the grant order is granted and the other repeats the position in the next cycle. Costs
+       and results do not change. Each pair finishes later by its own refused cycles, and the result follows the
+       last pair of the round to finish. The latency bound no longer applies.
    * - A DMA write meets an engine read of the same macro in one cycle
      - The write wins and the engine repeats the read a cycle later. A write to another word of the macro only
        delays the pair. A write to a word that a pair in flight reads makes that pair's cost undefined, because
@@ -685,6 +715,10 @@ Ordering and collisions
        ones. A candidate dispatched while the solver writes the table can see a mix, because ``DENOM`` is written
        at the end of the first pass and the entries during the second, so the estimator should hold its
        candidates while ``STATUS.solver_busy`` is 1.
+   * - A write to ``MARGIN`` while pairs run (margin and B0)
+     - Drop compares take the new margin a few cycles after the write lands, before its OKAY. A pair running
+       meanwhile is compared under the old margin before that and the new one after, so its round's completed
+       count can lie anywhere between the counts of the two margins. The best pair and its cost do not change.
    * - An AHB write and the solver updating the same ``WEIGHT_k`` or ``DENOM``
      - In the same ``clk`` cycle the solver's value remains. Otherwise the later write remains, and software cannot
        tell the order, so it should not write the table while ``solver_busy`` is 1.

@@ -218,9 +218,10 @@ requests up to two L0 words, up to two L1 words and, on even positions, one CTU 
 from the engine's request registers. The second word of a list is requested only when the offset is above 4. The
 grant then applies these rules:
 
-* Engines are considered in index order, 0 first.
+* Engines are considered in a priority order. In the base and margin revisions it is the index order, 0 first.
+  In B0 it rotates by one engine at every block, as given under ECOs.
 * Engine ``e`` is granted only if every one of its reads targets a macro that has no DMA write in this cycle and
-  that no granted lower-index engine claims at a different address.
+  that no granted engine ahead of it in the order claims at a different address.
 * Reads of the same macro at the same address are one read, and the crossbar fans the word out. This holds for
   window banks and CTU macros alike.
 * Grants are all or nothing. A refused engine claims no macro, repeats the same position in the next cycle, and a
@@ -233,7 +234,7 @@ ECO only has to change the order. The grant is combinational and reaches the eng
 
 A real conflict needs two engines on one bank at different addresses. With the skew above that means the same
 window column on rows four apart (``2 x 4 = 8`` banks), or the same bank reached from different columns. The
-lower-index engine goes first and the other one waits a cycle.
+engine ahead in the order goes first and the other one waits a cycle.
 
 The granted addresses and enables are registered at the macro pins at the end of the grant cycle, in flops of the
 buffer unit beside the macros. A granted read and a DMA write never target one macro in one cycle, so the pin
@@ -328,7 +329,8 @@ Early drop and the threshold register
 -------------------------------------
 
 Every context has a threshold register ``T`` between its best cost and the drop compares. In the base design
-``T`` is loaded from the best cost every cycle. The running cost ``C_p`` after position ``p`` is compared with
+``T`` is loaded from the best cost every cycle. From the margin revision on it is loaded every cycle with the best
+plus the cost margin, as given under ECOs. The running cost ``C_p`` after position ``p`` is compared with
 ``T`` in the cycle after it is accumulated, and a pair with ``C_p > T`` is dropped. It issues no more reads,
 accumulates nothing more and releases its engine. Data of the dropped pair still in the pipeline is discarded by a
 pair tag. The exact timing, for a pair whose position ``p`` is granted in cycle ``g_p``, is:
@@ -340,8 +342,8 @@ pair tag. The exact timing, for a pair whose position ``p`` is granted in cycle 
 * The compare is made for every position including 31, so a pair whose final cost is over ``T`` is dropped, not
   completed.
 * A pair that survives position 31 finishes. The select runs in cycle ``g_31 + 9`` (43 without refusals) and
-  updates the context's best at its end. ``T`` takes the new best at the end of ``g_31 + 10``, so drop compares
-  see it from ``g_31 + 11``.
+  updates the context's best at its end. ``T`` takes the new best (plus the margin) at the end of ``g_31 + 10``,
+  so drop compares see it from ``g_31 + 11``.
 * The round's result is loaded into the result queue at the end of the cycle after the round's last pair
   finished or was dropped.
 
@@ -355,8 +357,9 @@ Completed count
 The completed count of a result is the number of pairs of that round that were not dropped. Because ``T`` runs a
 few cycles behind the best, the exact count depends on timing. Every pair whose final cost is at most the
 context's best after the round always completes, and every pair whose final cost is above the best before the
-round is always dropped. A pair between the two may go either way. The reference model gives the exact count for
-the timing above and also this minimum and maximum, and the testbench checks the range.
+round is always dropped. A pair between the two may go either way. From the margin revision on both limits are
+raised by ``16 x MARGIN`` and held at 262,143, with the margin in force during the round. The reference model gives
+the exact count for the timing above and also this minimum and maximum, and the testbench checks the range.
 
 
 Weighted bi-prediction
@@ -1019,11 +1022,107 @@ ECOs
 ====
 
 Two functional ECOs follow netlist freeze, each within 300 changed instances, with macros, pins, power grid and
-clock tree frozen.
+clock tree frozen. Each is a patch of the RTL and the testbench, so ``rtl/`` stays the frozen design, and the
+revisions are named as follows.
 
-* **Cost margin.** ``T`` is loaded with ``min(262,143, best + 16 x margin)`` from an 8-bit margin register, so
-  pairs within the margin of the best survive for the mode decision. The saturation matters, because without it a
-  first-of-block best of 262,143 would wrap and every pair would be dropped after position 0.
-* **Rotating priority.** The grant order rotates every block instead of staying fixed by engine index. Only the
-  order inside ``wpe_grant`` changes. The best pair and its cost do not change, because ties are settled by
-  acceptance order. Only timing and, within its range, the completed count can differ.
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Revision
+     - Content
+   * - base (A0)
+     - the frozen RTL
+   * - margin
+     - the cost margin on the base
+   * - B0
+     - the rotating priority on margin, so both ECOs
+
+``make eco-sources`` applies the patches in ``eco/`` to copies of the sources in ``build/eco/margin`` and
+``build/eco/b0``. The reference model takes the revision as a setting. Statements elsewhere in this document
+hold for every revision unless they name one.
+
+Cost margin
+-----------
+
+From the margin revision on, ``T`` is loaded every cycle with ``min(262,143, best + 16 x MARGIN)``, where
+``MARGIN`` is an 8-bit field of the ``DENOM`` register. Pairs within the margin of the best then run to
+completion, so the mode decision downstream sees the near ties and not only the winner. The compare loop is
+unchanged, and a pair is still dropped in the cycle after the position that takes it over ``T``.
+
+The sum holds at the all-ones cost instead of wrapping. This matters at the start of every block, where the best
+is 262,143. Without the saturation a margin of 255 would give ``T = (262,143 + 4,080) mod 2^18 = 4,079``, and
+every pair would be dropped at position 0, whose cost can reach 8,184. Since the low four bits of ``16 x MARGIN``
+are zero, the adder only spans bits 17:4 of the best, and its carry out sets ``T`` to all ones.
+
+Because ``T`` never falls below the best, the best pair and its cost never depend on ``MARGIN``. Only the completed
+count does. With ``MARGIN = 0``, which is its reset value, the margin revision behaves exactly as the base. As an
+example, with a best of 2,048 and ``MARGIN = 5`` a pair of final cost 2,128 completes, while one whose running
+cost reaches 2,129 at position 11 is dropped in the compare of position 11.
+
+A write to ``MARGIN`` reaches ``T`` two cycles after it lands in the core, whether pairs are running or not. Drop
+compares from then on use the new value, so a pair in flight can meet both, and a pair dropped under the old value
+stays dropped. The testbench writes ``MARGIN`` between rounds of one block, once the earlier results have left,
+and a write in the middle of a round is not tested cycle by cycle.
+
+We weighed a field in an unused part of an existing core register against a register of its own at 0x11C, with
+the project's synthesis of both variants:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Cells
+     - ``DENOM[15:8]``
+     - 0x11C
+   * - register file with the units kept (697 in the base)
+     - 710
+     - 716
+   * - fan-in cones of the 8 margin flops, flat
+     - 54
+     - 60
+   * - growth of the cones of the read-data bits that show the field, flat
+     - 7
+     - 8
+   * - growth of the cones of both contexts' ``T`` (75 in the base), flat
+     - 40
+     - 41
+
+The threshold adders are the same either way. The read-back costs the same few gates per bit, but an address of
+its own also needs its own decode for the write and the read, so the field in ``DENOM`` is the smaller change.
+``DENOM`` also belongs to the evaluation path, and the solver writes only its ``LOG2_DENOM`` field, so a solve
+leaves the margin alone. The whole flat netlist moves by several hundred cells between any two of these
+syntheses (77,030 base, 77,586 and 78,335 with the margin), also in units that the change does not touch, so we
+judge the ECO by its cones and not by the totals.
+
+The eight margin flops load on the free clock through an enable, as the register file's spare flops are wired, so
+the ECO needs no clock gate. The registers whose next state changes are the margin flops
+(``u_regs.margin_q``), both contexts' ``threshold_q`` (36 flops), and bits 15:8 of the crossing's read data
+register ``u_ahb.u_crossing.rdata_q``, which take the read mux.
+
+Rotating priority
+-----------------
+
+In B0 the grant takes the engines in a priority order that rotates by one engine at every block. A block starts
+when the dispatch takes the first candidate of a round with ``first_block = 1``, of either context, in cycle 1 of
+that candidate. The engine first in line (``u_xbar.u_grant.lead_q``, ``log2(ENGINES)`` flops) moves on by one at
+the end of that cycle, so grants from cycle 2 of the candidate use the new order, and every pair of the new block
+is granted under it from its position 0.
+
+Counting the block starts since the last core reset from 0, block ``n`` is granted in the order
+``n mod ENGINES``, ``n + 1 mod ENGINES`` and so on. At four engines block 5 takes engines 1, 2, 3 and 0. A core
+reset puts engine ``ENGINES - 1`` first, so the first block after reset has the base order, and rounds before
+it (a context used without ``first_block``) take that engine first. The order holds for all grants until the next
+block start, so pairs of the other context that are still running change order with it.
+
+Ties are settled by acceptance order, so the best pair and its cost do not depend on the order. Only timing and,
+within its range, the completed count can differ, and the reference model gives B0's exact timing for every
+candidate case.
+
+The grant builds the priority chain of the base for each of the four leads from the same clash terms and selects
+one by the lead register, which loads through an enable on the free clock. In the flat netlist the grant's cone
+grows from 964 cells in the margin revision to 1,077, and the lead register's cone has 16. The change is confined
+to the cones of the four grant nets, but every register that the grant feeds sees it: 490 registers in the flat
+synthesis, the engines' address state, live, tag and valid flops, the macro pin registers of the window and CTU
+buffers, the crossbar's valid pipeline and the enables of a few engine clock gates. The layout ECO therefore has to
+cut at the grant nets and not copy those registers' cones.
