@@ -66,7 +66,7 @@ if [ "$suite" = ci ]; then
   step eco_b0_bench signoff run signoff/wpe_b0.toml --only lock,design,bench --out build/eco/b0/signoff
 else
   step flow make flow gds
-  step signoff signoff run signoff/wpe.toml
+  step signoff signoff run signoff/wpe.toml --record
 fi
 
 # Own checks on the flow's last layout and the RTL
