@@ -50,9 +50,9 @@ every corner with extracted parasitics.
        CTU macros alike. Each engine reads its CTU word once per block row, and the walk is row by row.
      - bench run conflicts (these vectors and a round one position apart, no refused cycle, and a round with
        real bank conflicts), bench run workload
-     - conflicts and workload pass. The sharing side is covered. The refusal side is not: in the conflicts case
-       the conflicting round's later pairs are dropped once the threshold updates, so its refusals show neither
-       in the results nor in the timing, and that case could not fail on a wrong refusal
+     - conflicts and workload pass. The refusal side is covered by the refusals case in the conflicts run: five
+       rounds whose refused cycles fall on the pair that holds the round's best, with the latency checked against
+       the model's refused cycles (38 seen). It fails on an RTL copy whose grant ignores window clashes
    * - R4
      - Pairs of a round can finish out of order. The round ((75,34),(157,47)), ((75,34),(156,49)),
        ((76,31),(154,49)), ((73,35),(155,51)) on block (3,0) finished in cycles 31, 32, 36 and 34, so a result
@@ -63,8 +63,8 @@ every corner with extracted parasitics.
        pairs. Each candidate carries its order in the round, and the select ranks by cost and then by order, a
        best from an earlier round winning ties.
      - bench run order (these vectors and a tie round), the same tie round under rotating priority
-     - order passes. The tie round under rotating priority is checked in the reference model only, until the
-       ECO exists in RTL
+     - order passes. Under rotating priority (B0 copy) the rotate case and the B0 expectations of the order,
+       conflicts, contexts and weights cases pass with the same best pairs and costs
    * - R5
      - The cost-margin ECO overflowed the threshold. A first-of-block best of 262,143 plus 16 wraps to 15 in 18
        bits, so every pair of the block's first round is dropped after position 0. A best of 260,000 plus 4,080
@@ -73,7 +73,7 @@ every corner with extracted parasitics.
      - The ECO loads the threshold with best plus margin saturated at 262,143. The base threshold register keeps
        its width.
      - ECO bench tests with margin 255 on a first-of-block round and on a best near the top of the range
-     - not yet run, written with the ECO
+     - the margin case passes on the margin and B0 copies, and fails with the saturation removed
    * - R6
      - The floorplan sketch was too wide. The window rows and their channel took 248 of 260 um of height, so the
        CTU and statistics blocks had to sit beside the rows, and with 20 um pin channels the widths added to about
@@ -373,5 +373,11 @@ The sign-off command's lock, design and bench stages ran on the RTL with all twe
        write
      - BENCH PASS
 
-Still open are the ECO tests for R5 and the rotating-priority run for R4, which come with the ECO patches, and a
-test in which a refused read changes a result or its timing (R3).
+The new cases ride on these runs, since the sign-off command takes at most twelve. The conflicts run also plays the
+refusals case (R3). The contexts run plays the handover case, a pair dropped in its last-position cycle while the
+other context's pair waits on that engine, and the push tie of finding D1, held to 48 cycles. The stats_mid run
+plays solve_overlap, a picture streamed into a free slot during a ``SOLVE`` (D3). The three reset runs sweep each
+reset at its minimum length over every ``hclk`` edge of a register write and read, alone and together. Each new
+check was seen to fail once, on an RTL copy with the fault or on a wrong expected value. The ECO revisions run the
+same twelve runs on their patched copies, with the margin case after the ahb run and the rotate case after the
+order run.
