@@ -43,7 +43,7 @@ define equiv_run
 	   echo "log_file: 'equiv.log'"; \
 	   echo "threads: $(NUM_CORES)"; \
 	   echo "budget_wall_s: $(EQUIV_BUDGET_S)"; } > $(1)/job.yaml
-	cd "$$(realpath $(1))" && timeout $$(($(EQUIV_BUDGET_S) + 120)) $(EQUIVALENCE) --config job.yaml > run.log 2>&1; \
+	@cd "$$(realpath $(1))" && timeout $$(($(EQUIV_BUDGET_S) + 120)) $(EQUIVALENCE) --config job.yaml > run.log 2>&1; \
 	  status=$$?; grep -E "Verdict|Found difference|diagnosis" run.log | cut -c1-400; \
 	  [ $$status -eq 0 ] || { echo "equivalence FAILED (exit $$status)"; exit 1; }
 endef
