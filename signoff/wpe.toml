@@ -123,5 +123,5 @@ needs = ["build/flow/6_final.def"]
 name = "and_made_or"
 build = "python3 tests/faults/damage_layout.py gate build/flow/6_final.def"
 command = "make equiv"
-says = "equivalence FAILED (exit 1)"
+says = "equivalence FAILED"
 needs = ["build/flow/6_final.def", "build/flow/synth/wpe.v"]
