@@ -107,3 +107,47 @@ taps and macros. Overflow is from a trial global route where one was made. A das
      - 103,703
      - 59,610 (with macros)
      - ``06_port_balance.rst``, ``08_signoff.rst``
+   * - 09
+     - ce0c7a8 (scan chains along the tree, spare flops on the free clock)
+     - GDS and a whole sign-off run
+     - +3.8
+     - 0
+     - +12.0 at FF, +30.0 at SS
+     - 0
+     - 0
+     - 97,117
+     - \-
+     - ``09_scan_order.rst``, ``10_port_buffers.rst`` (sign-off failed the clocks check)
+   * - 10
+     - 3560092 (port register moves taken back)
+     - detailed routing and GDS
+     - +7.9
+     - 0
+     - +12.0 at FF, +27.4 at SS
+     - 0
+     - 0
+     - 96,234
+     - \-
+     - ``10_port_buffers.rst`` (port spread failed, +58.1 ps)
+   * - 11
+     - afdfffc (RTL fix D1, port registers on buffers of their own)
+     - GDS, sign-off equiv and slack
+     - +0.0
+     - 0
+     - +11.7 at FF, +27.9 at SS
+     - 0
+     - 0
+     - 96,863
+     - \-
+     - ``10_port_buffers.rst``
+   * - 12
+     - 6b06d75 (make signoff from a clean checkout)
+     - GDS and a whole sign-off run
+     - +0.0 (sign-off +5.8)
+     - 0
+     - +11.7 at FF, +27.9 at SS (sign-off +11.6, +27.8)
+     - 0
+     - 0
+     - 96,863
+     - 15,311 (cells alone, sign-off)
+     - ``12_signoff.rst``
