@@ -185,3 +185,4 @@ check-floorplan: $(BUILD)/6_final.odb
 include checks.mk
 include flow/views.mk
 include eco/eco.mk
+include eco/layout.mk

@@ -1,0 +1,110 @@
+# ECO layout: each revision's routed database, made from the one before
+
+# Revisions
+# margin starts from the frozen layout, and b0 from margin's result. The patched sources are the copies that
+# make eco-sources writes into each revision's folder, and the layout goes to a flow folder beside them,
+# which the project's own checks read like any other build.
+ECO_REVISIONS := margin b0
+BASE_FLOW ?= build/flow
+ECO_ROOT ?= build/eco
+eco_start_margin = $(BASE_FLOW)
+eco_start_b0 = $(ECO_ROOT)/margin/flow
+
+# The base layout is only read, never remade from here: as a prerequisite, the flow's own rules for build/flow
+# would first rebuild it from the present RTL. b0 waits for margin's layout.
+eco_after_b0 = $(ECO_ROOT)/margin/flow/6_final.odb
+ECO_CHECKS := equiv xcheck-netlist slvt-share keepout scan-shift port-spread
+
+# Cones
+# The new logic is copied from a second synthesis of the patched RTL at 85 % of the core period, the clock
+# of the SDC (ECO_CLOCK_PERIOD) being replaced by ECO_CONE_PERIOD. Synthesis times with ideal clocks and
+# wires: the margin ECO's threshold adders, copied from the flow's own synthesis, missed setup by 365 ps once
+# routed, and repair closed them only with 1,800 changed cells. Copied from this one, repair closed them with
+# 63. The flow's own synthesis stays the netlist that the equivalence check compares with.
+ECO_CLOCK_PERIOD := 673.4
+ECO_CONE_PERIOD := 572.4
+
+.PHONY: eco-layout eco-checks $(foreach revision,$(ECO_REVISIONS),eco-layout-$(revision) eco-synth-$(revision) \
+        eco-checks-$(revision))
+
+eco-layout: $(foreach revision,$(ECO_REVISIONS),eco-layout-$(revision))
+eco-checks: $(foreach revision,$(ECO_REVISIONS),eco-checks-$(revision))
+
+# A sub-make with BUILD set to a flow folder of this file runs the flow's own rules there (synthesis and the
+# checks), so the rules below are left out of it.
+ifeq ($(filter $(ECO_ROOT)/%,$(BUILD)),)
+
+define eco_revision
+eco_flow_$(1) := $(ECO_ROOT)/$(1)/flow
+eco_rtl_$(1) := $(ECO_ROOT)/$(1)/rtl/files.f
+
+eco-layout-$(1): $$(eco_flow_$(1))/6_final.gds
+
+# Synthesis of the patched RTL, by the flow's own rule, so that the equivalence check finds the same netlist,
+# and again on the shorter period for the cones
+eco-synth-$(1): $$(eco_flow_$(1))/cone/func.sdc
+	@test -f $$(eco_rtl_$(1)) || { echo "no patched sources in $$(eco_rtl_$(1)): run make eco-sources"; exit 1; }
+	@$$(MAKE) --no-print-directory synth BUILD=$$(eco_flow_$(1)) RTL_LIST=$$(eco_rtl_$(1))
+	@$$(MAKE) --no-print-directory synth BUILD=$$(eco_flow_$(1))/cone RTL_LIST=$$(eco_rtl_$(1)) \
+	  SDC_FILE=$$(eco_flow_$(1))/cone/func.sdc
+
+# Rewritten only when its content changes, since the period is a setting of this file
+$$(eco_flow_$(1))/cone/func.sdc: $$(SDC_FILE) FORCE
+	@mkdir -p $$(@D)
+	@sed 's/$$(subst .,\.,$$(ECO_CLOCK_PERIOD))/$$(ECO_CONE_PERIOD)/g' $$< > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$$@: period $$(ECO_CONE_PERIOD) ps"; fi
+
+$$(eco_flow_$(1))/eco.sum: eco-synth-$(1) $$(eco_after_$(1)) FORCE
+	@test -f $$(eco_start_$(1))/6_final.odb || { echo "no start layout in $$(eco_start_$(1))"; exit 1; }
+	$$(call content_sum,$$(eco_start_$(1))/6_final.odb $$(eco_start_$(1))/6_final.v \
+	  $$(eco_flow_$(1))/synth/$$(DESIGN_NAME).v $$(eco_flow_$(1))/cone/synth/$$(DESIGN_NAME).v \
+	  scripts/eco_cones.py flow/eco.tcl flow/scan_stitch.tcl $$(layout_inputs) $$(wildcard $$(FLOW_HOOKS)/eco/*.tcl),\
+	  "$$(LAYOUT_DONT_USE_CELLS)" "$$(FILL_CELLS)" $$(NUM_CORES) $$(layout_settings))
+
+# Cones, edits, routing and repair
+# The cones are found on the start layout's own netlist, against the second patched synthesis. The edit list
+# and its summary go to eco/ in the flow folder.
+$$(eco_flow_$(1))/6_final.odb: $$(eco_flow_$(1))/eco.sum
+	@mkdir -p $$(eco_flow_$(1))/eco $$(eco_flow_$(1))/logs $$(eco_flow_$(1))/reports $$(eco_flow_$(1))/floorplan
+	@date +%s > $$(eco_flow_$(1))/logs/eco.start
+	python3 scripts/eco_cones.py --layout $$(eco_start_$(1))/6_final.v \
+	  --patched $$(eco_flow_$(1))/cone/synth/$$(DESIGN_NAME).v \
+	  --lef $$(TECH_LEF) $$(SC_LEF) $$(ADDITIONAL_LEFS) --liberty $$(SLOW_LIB_FILES) --prefix eco_$(1)_ \
+	  --edits $$(eco_flow_$(1))/eco/edits.txt \
+	  --summary $$(eco_flow_$(1))/eco/summary.txt > $$(eco_flow_$(1))/logs/eco_cones.log 2>&1 \
+	  || { tail -5 $$(eco_flow_$(1))/logs/eco_cones.log; exit 1; }
+	@head -3 $$(eco_flow_$(1))/eco/summary.txt
+	RESULTS_DIR=$$(eco_flow_$(1)) REPORTS_DIR=$$(eco_flow_$(1))/reports ECO_START=$$(eco_start_$(1)) \
+	  ECO_EDITS=$$(eco_flow_$(1))/eco/edits.txt ECO_PREFIX=eco_$(1)_ ECO_LOG=$$(eco_flow_$(1))/logs/eco.log \
+	  $$(run_layout) -log $$(eco_flow_$(1))/logs/eco.log flow/eco.tcl > /dev/null \
+	  || { tail -20 $$(eco_flow_$(1))/logs/eco.log; exit 1; }
+	cp $$(eco_start_$(1))/floorplan/plan.json $$(eco_flow_$(1))/floorplan/plan.json
+	@echo "eco $(1): $$$$(( $$$$(date +%s) - $$$$(cat $$(eco_flow_$(1))/logs/eco.start) )) s" \
+	  > $$(eco_flow_$(1))/logs/eco.time
+	@cat $$(eco_flow_$(1))/reports/eco_figures.txt $$(eco_flow_$(1))/reports/final_summary.txt \
+	  $$(eco_flow_$(1))/logs/eco.time
+
+# GDS, as the flow's own rule streams it
+$$(eco_flow_$(1))/klayout.lyt: $$(KLAYOUT_TECH_FILE)
+	@mkdir -p $$(@D)
+	$$(PYTHON_EXE) $$(FLOW_HOME)/util/generate_klayout_tech.py --template $$(KLAYOUT_TECH_FILE) --output $$@ \
+	  --lef-files $$(TECH_LEF) $$(SC_LEF) $$(ADDITIONAL_LEFS) --reference-dir $$(eco_flow_$(1))
+
+$$(eco_flow_$(1))/6_final.gds: $$(eco_flow_$(1))/6_final.odb $$(eco_flow_$(1))/klayout.lyt
+	GDS_ALLOW_EMPTY='$$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$$(DESIGN_NAME) \
+	  -rd in_def=$$(eco_flow_$(1))/6_final.def -rd in_files="$$(GDS_FILES)" -rd seal_file= -rd out_file=$$@ \
+	  -rd tech_file=$$(eco_flow_$(1))/klayout.lyt -rd layer_map= -r $$(FLOW_HOME)/util/def2stream.py \
+	  > $$(eco_flow_$(1))/logs/gds.log 2>&1 || { tail -20 $$(eco_flow_$(1))/logs/gds.log; exit 1; }
+	@grep -E "ERROR|WARNING" $$(eco_flow_$(1))/logs/gds.log || true
+
+# The project's own checks on the revision, against its patched RTL
+# Their working files go to the flow folder, beside the layout they judge. Every check runs, and any failure
+# fails the target.
+eco-checks-$(1):
+	$$(MAKE) --no-print-directory -k $$(ECO_CHECKS) BUILD=$$(eco_flow_$(1)) RTL_LIST=$$(eco_rtl_$(1)) \
+	  CHECKS=$$(eco_flow_$(1))/checks
+endef
+
+$(foreach revision,$(ECO_REVISIONS),$(eval $(call eco_revision,$(revision))))
+
+endif
