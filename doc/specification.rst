@@ -1013,7 +1013,9 @@ the AHB slave and its half of the crossing. Run 01 stopped after placement, with
 RTL freeze
 ==========
 
-The RTL is frozen at the commit of run 05, with the outline fixed as given under Floorplan. From here on an RTL
+The RTL is frozen at the commit of run 05, with the outline fixed as given under Floorplan. It changed once
+since, for review finding D1 (commit 0ed38ee). The base revision's closed database is the layout of commit
+483a9ed (run 13, SIGNOFF PASS), and both ECOs start from it. From here on an RTL
 change needs a reason from a sign-off report, a review finding or a failing test, and the reason is recorded in
 ``runs/`` with the run that carries the change. The ECOs below are made on the frozen design's database, not by
 editing its RTL.

@@ -151,3 +151,14 @@ taps and macros. Overflow is from a trial global route where one was made. A das
      - 96,863
      - 15,311 (cells alone, sign-off)
      - ``12_signoff.rst``
+   * - 13
+     - 483a9ed (make signoff from a clean checkout, SIGNOFF PASS)
+     - GDS and a whole sign-off run
+     - +0.0 (sign-off +5.8)
+     - 0
+     - +11.7 at FF, +27.9 at SS (sign-off +11.6, +27.8)
+     - 0
+     - 0
+     - 96,863
+     - 15,311 (cells alone, sign-off)
+     - ``13_signoff.rst``
