@@ -3,6 +3,9 @@ design = "build/eco/b0/design.json"
 
 [files]
 synth = "build/eco/b0/flow/synth/wpe.v"
+# The ECO's routed layout and its GDS, from the ECO stage on the revision before
+def = "build/eco/b0/flow/6_final.def"
+gds = "build/eco/b0/flow/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -74,3 +77,16 @@ scheme = "qualified"
 from = ["u_ahb.u_crossing.rdata_q"]
 to = ["u_ahb.hrdata_q"]
 reason = "the core holds the read data from before ack rises until the next access; the AHB side loads it on the synchronised ack"
+
+# The ECO starts from the margin revision's routed layout, and keeps its ports, pins, outline, clock tree
+# and the supply layers.
+[frozen]
+start = "build/eco/margin/flow/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["M8", "V8", "M9"]
+
+# At most 300 instances added, resized or moved
+[[goal]]
+figure = "eco_changes"
+value = "cells_added + cells_resized + cells_moved"
+max = 300
