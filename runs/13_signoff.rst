@@ -22,8 +22,9 @@ The nine steps are the flow to GDS, the sign-off command, and the project's equi
 the netlist, SLVT share, keep-out, scan shift and port spread. ``runs/signoff.csv`` holds this run's figures.
 
 The DRC deck reads a drawn fifth of the die's windows. The same GDS was run again with ``--only drc --seed 2``
-(216 more windows, 0 violations, 142,979 markers in 15 stock-block rules). Seeds 3 to 5 were not run: seed 3 was
-started and stopped to leave memory for this run, and there was no time for the others. The two draws together
+(216 more windows, 0 violations, 142,979 markers in 15 stock-block rules). Seeds 3 to 5 were not
+run to the end. Seeds 3 and 4 were started twice and stopped, once to leave memory for this run and once to leave
+the machine to the landing test, after 16 of their windows each, and seed 5 was not started. The two draws together
 cover at most 432 of the 1,080 windows, since their overlap was not counted.
 
 This layout, commit 483a9ed's, is the base revision's closed database, from which the ECOs start.
