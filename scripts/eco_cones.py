@@ -36,11 +36,21 @@ RARE = 40
 # Rare nets are compared by truth table: up to 2**20 rows at a time, and up to 28 inputs in all.
 TABLE_LEAVES = 20
 PROOF_LEAVES = 28
+# Base nets reused for patched logic are checked by truth table up to this many leaves.
+EXACT_LEAVES = 22
 RARE_CANDIDATES = 50
 # Base nets tried as places where the patched logic can take over their loads
 RECTIFY_CANDIDATES = 40
 RECTIFY_ROUNDS = 24
 DESCENT_LEVELS = 8
+# A patched net that is an OR of base nets, each in either polarity, is built on them (up to this many)
+COVER_LITERALS = 12
+# Covers save cells but add gates on the way: the rotation's grant, built on covers, missed setup by 68 ps.
+COVERS = True
+COVER_LEAVES = 22
+# Pairs found with the new registers at rest, and partners of one base signal among them
+AT_REST_CANDIDATES = 120
+AT_REST_PARTNERS = 6
 
 
 def family(master):
@@ -173,6 +183,21 @@ def draw_around(seeds, rows):
     PATTERN_CACHE.clear()
 
 
+# Leaf marks
+# Each leaf sets a few bits of a wide word, so that two nets that read the same leaves have the same mark and
+# nets that read others most likely not, as long as their marks are not nearly full.
+MARK_BITS = 2048
+MARK_SET = 3
+
+
+def leaf_mark(name):
+    digest = hashlib.sha256(("mark:" + name).encode()).digest()
+    mark = 0
+    for index in range(MARK_SET):
+        mark |= 1 << (int.from_bytes(digest[4 * index:4 * index + 4], "big") % MARK_BITS)
+    return mark
+
+
 def rare(value):
     ones = value.bit_count()
     return ones < RARE or WIDTH - ones < RARE
@@ -187,6 +212,62 @@ def variable_pattern(index, bits):
         pattern |= pattern << width
         width *= 2
     return pattern
+
+
+# Polarity twins
+# A cell whose function is another's with its output inverted, with all of its inputs inverted (De Morgan), or
+# both. A gate can then read the complements that the base already holds, or give the complement that its
+# loads want, where an inverter would be added otherwise. The narrow drives (xp) stay out, since synthesis
+# never uses them.
+NARROW = re.compile(r"x1p|xp")
+
+
+def drive_order(master):
+    match = DRIVE.match(CELL_SUFFIX.sub("", master))
+    drive = match.group(2) if match else "1"
+    return float("0." + drive[1:]) if drive.startswith("p") else float(drive)
+
+
+def polarity_twins(functions, directions):
+    """Each logic cell's twins, by (inputs inverted, output inverted), as master and output pin. The twin of the
+    nearest drive is taken, so that a cell that synthesis sized up for its loads stays strong."""
+    output_pins = defaultdict(list)
+    for cell, pin in functions:
+        output_pins[cell].append(pin)
+    shapes = defaultdict(list)
+    for cell, pins in output_pins.items():
+        if len(pins) != 1 or NARROW.search(cell) or cell not in directions or kind(cell) != "logic":
+            continue
+        names, _ = functions[(cell, pins[0])]
+        inputs = tuple(sorted(pin for pin, direction in directions[cell].items() if direction == "INPUT"))
+        if inputs and tuple(names) == inputs:
+            shapes[inputs].append((cell, pins[0]))
+    generator = random.Random(1)
+    width = 256
+    full = (1 << width) - 1
+    twins = {}
+    for inputs, cells in shapes.items():
+        values = [generator.getrandbits(width) for _ in inputs]
+        results = {}
+        for cell, pin in cells:
+            _, function = functions[(cell, pin)]
+            results[cell] = (pin, function(*values) & full, function(*(~item & full for item in values)) & full)
+        for cell, (pin, plain_value, inverted_value) in results.items():
+            vt = CELL_SUFFIX.search(cell)
+            options = {}
+            for other, (other_pin, other_plain, other_inverted) in results.items():
+                for inverted_inputs, inverted_output in ((False, True), (True, False), (True, True)):
+                    have = other_inverted if inverted_inputs else other_plain
+                    want = ~plain_value & full if inverted_output else plain_value
+                    if have == want:
+                        options.setdefault((inverted_inputs, inverted_output), []).append(other)
+            twins[cell] = {(False, False): (cell, pin)}
+            for option, others in options.items():
+                others.sort(key=lambda item: (not vt or CELL_SUFFIX.search(item) is None
+                                              or CELL_SUFFIX.search(item).group(0) != vt.group(0),
+                                              abs(math.log(drive_order(item) / drive_order(cell))), item))
+                twins[cell][option] = (others[0], results[others[0]][0])
+    return twins
 
 
 class Netlist:
@@ -257,6 +338,12 @@ class Logic:
         self.table = table
         self.value = {}
         self.signature = {}
+        # Leaves that each net reads, as a mark of a few bits for each leaf
+        self.support = {}
+        # Leaves held at one value, by leaf (new registers at rest)
+        self.fixed = {}
+        # Gates between each net and its furthest leaf
+        self.depth = {}
 
     def intern(self, item):
         return self.table.setdefault(item, len(self.table))
@@ -299,7 +386,9 @@ class Logic:
                 if leaf[0] == "constant":
                     self.value[current] = MASK if leaf[1] == "TIEHI" else 0
                 else:
-                    self.value[current] = leaf_pattern(repr(leaf))
+                    self.value[current] = self.fixed.get(leaf, leaf_pattern(repr(leaf)))
+                self.support[current] = 0 if leaf[0] == "constant" else leaf_mark(repr(leaf))
+                self.depth[current] = 0
                 self.signature[current] = self.intern(leaf)
                 continue
             name, pin = self.netlist.driver[current]
@@ -316,12 +405,19 @@ class Logic:
             if kind(master) == "buffer":
                 self.value[current] = self.value[inputs[0][1]]
                 self.signature[current] = self.signature[inputs[0][1]]
+                self.support[current] = self.support[inputs[0][1]]
+                self.depth[current] = self.depth[inputs[0][1]] + 1
                 continue
             if (master, pin) not in self.functions:
                 raise SystemExit(f"eco: no Liberty function for {master} pin {pin}")
             names, function = self.functions[(master, pin)]
             values = dict((input_pin, self.value[input_net]) for input_pin, input_net in inputs)
             self.value[current] = function(*(values.get(item, 0) for item in names)) & MASK
+            support = 0
+            for _, input_net in inputs:
+                support |= self.support[input_net]
+            self.support[current] = support
+            self.depth[current] = 1 + max((self.depth[input_net] for _, input_net in inputs), default=0)
             logic = family(master)
             pairs = [(input_pin, self.signature[input_net]) for input_pin, input_net in inputs]
             if SYMMETRIC.match(logic):
@@ -406,10 +502,11 @@ def leaf_order(leaf):
     return tuple(hex(item) if isinstance(item, int) else item for item in leaf)
 
 
-def tables_agree(first, first_cone, second, second_cone):
+def tables_agree(first, first_cone, second, second_cone, inverted=False):
     """Truth tables of two cones over the union of their inputs, taken as free of each other.
 
-    Inputs past the table's width are fixed for each block of rows."""
+    Inputs past the table's width are fixed for each block of rows. With inverted set, the second must be
+    the complement of the first."""
     support = {leaf for leaf, _ in first_cone[1].values() if leaf[0] != "constant"}
     support |= {leaf for leaf, _ in second_cone[1].values() if leaf[0] != "constant"}
     support = sorted(support, key=leaf_order)
@@ -420,7 +517,8 @@ def tables_agree(first, first_cone, second, second_cone):
     for block in range(1 << len(high)):
         for index, leaf in enumerate(high):
             columns[leaf] = ones if block >> index & 1 else 0
-        if first.truth_table(first_cone, columns, bits) != second.truth_table(second_cone, columns, bits):
+        other = second.truth_table(second_cone, columns, bits)
+        if first.truth_table(first_cone, columns, bits) != (~other & ones if inverted else other):
             return False
     return True
 
@@ -534,6 +632,11 @@ class Plan:
         self.prefix = prefix
         self.edits = []
         self.built = {}
+        # Layout nets that carry a patched net's complement, and base nets found for either polarity
+        self.complement = {}
+        self.found = {}
+        self.twins = polarity_twins(base_logic.functions, directions)
+        self.pool = None
         self.summary = defaultdict(list)
         self.pending = []
         self.changed_pairs = []
@@ -554,10 +657,12 @@ class Plan:
                 rank = 2
             else:
                 rank = 1 if kind(base.cells[source[0]][0]) == "buffer" else 0
+            # Of nets with the same logic, the shallowest comes first: a register's own output, not a far copy
+            # behind a chain of repair inverters.
             key = base_logic.key(net)
-            self.by_key[key].append((rank, net))
+            self.by_key[key].append((rank, base_logic.depth[net], net))
             if key[0] == "structure":
-                self.by_rare_value[base_logic.value[net]].append((rank, net))
+                self.by_rare_value[base_logic.value[net]].append((rank, base_logic.depth[net], net))
         for item in list(self.by_key.values()) + list(self.by_rare_value.values()):
             item.sort()
 
@@ -577,10 +682,36 @@ class Plan:
         self.patched_registers = {register_key(name): name for name, (master, _) in patched.cells.items()
                                   if kind(master) == "register"}
 
-    def base_net_of(self, key):
-        for _, base_net in self.by_key.get(key, []):
-            if base_net in self.excluded:
-                continue
+    def agrees(self, net, base_net, inverted=False):
+        """Whether a base net found by its patterns holds the patched net's logic, or its complement.
+
+        Equal patterns miss a difference that needs a rare condition: the margin register's reuse of a base
+        write enable lost its reset when a read-back was pending, which no pattern showed. Where both cones
+        read few leaves, their truth tables decide. Larger ones rest on the patterns, and the equivalence
+        check of the result decides them."""
+        marks = self.patched_logic.support[net] | self.base_logic.support[base_net]
+        if marks.bit_count() > MARK_SET * EXACT_LEAVES:
+            return True
+        first = self.patched_logic.cone(net)
+        second = self.base_logic.cone(base_net)
+        if len(inputs_of(first) | inputs_of(second)) > EXACT_LEAVES:
+            return True
+        return tables_agree(self.patched_logic, first, self.base_logic, second, inverted)
+
+    def base_net_of(self, key, support=None, net=None, inverted=False):
+        candidates = [base_net for *_, base_net in self.by_key.get(key, []) if base_net not in self.excluded]
+        if net is not None:
+            candidates = [base_net for base_net in candidates if self.agrees(net, base_net, inverted)]
+        # Equal patterns can hide a difference that needs a rare condition: in run 11 the next value of a
+        # register whose enable seldom holds (a mux of the old value and a new one) had the patterns of the
+        # register itself, and the patched logic read it in place of the register. Where the patched net's
+        # leaves are known, a base net must read no leaf that it does not read, and one that reads the same
+        # leaves comes first.
+        if support is not None and (support.bit_count() < MARK_BITS // 2):
+            marks = self.base_logic.support
+            candidates = [base_net for base_net in candidates if not marks[base_net] & ~support]
+            candidates.sort(key=lambda base_net: marks[base_net] != support)
+        for base_net in candidates:
             found = self.layout.net_for(self.base, base_net)
             if found:
                 return found
@@ -591,10 +722,10 @@ class Plan:
         if net in self.behind_new and not self.base_behind_new:
             return None
         key = self.patched_logic.key(net)
-        found = self.base_net_of(key)
+        found = self.base_net_of(key, self.patched_logic.support[net], net)
         if found or key[0] == "value":
             return found
-        for _, base_net in self.by_rare_value.get(self.patched_logic.value[net], [])[:RARE_CANDIDATES]:
+        for *_, base_net in self.by_rare_value.get(self.patched_logic.value[net], [])[:RARE_CANDIDATES]:
             if base_net not in self.excluded and same_logic(self.patched_logic, net, self.base_logic, base_net):
                 found = self.layout.net_for(self.base, base_net)
                 if found:
@@ -605,54 +736,276 @@ class Plan:
         self.built[net] = f"{self.prefix}{safe(net)}"
         return self.built[net]
 
-    def layout_net(self, net):
-        """Layout net that carries the patched net's logic, built where the start layout has none."""
-        if net in self.built:
-            return self.built[net]
-        key = self.patched_logic.key(net)
-        found = self.base_net_for(net)
+    def available(self, net, inverted):
+        """Layout net that already carries the patched net's logic, or its complement."""
+        cache = self.complement if inverted else self.built
+        if net in cache:
+            return cache[net]
+        if (net, inverted) not in self.found:
+            found = None
+            if not inverted:
+                found = self.base_net_for(net)
+            elif self.patched_logic.key(net)[0] == "value":
+                found = self.base_net_of(("value", ~self.patched_logic.value[net] & MASK),
+                                         self.patched_logic.support[net], net, True)
+            self.found[(net, inverted)] = found
+        return self.found[(net, inverted)]
+
+    def estimate(self, net, inverted, memo):
+        """New cells that one polarity of a patched net costs, counting shared inputs again."""
+        if (net, inverted) in memo:
+            return memo[(net, inverted)]
+        memo[(net, inverted)] = 0
+        if self.available(net, inverted):
+            cost = 0
+        elif self.available(net, not inverted):
+            cost = 1
+        else:
+            source = self.patched.driver.get(net)
+            name = source[0] if source else "port"
+            master, pins = self.patched.cells[name] if name != "port" else ("", {})
+            inputs = self.patched_logic.inputs(name) if name != "port" else []
+            if kind(master) == "buffer":
+                cost = self.estimate(inputs[0][1], inverted, memo)
+            elif name == "port" or kind(master) != "logic" or master not in self.twins:
+                cost = 1 if inverted else 0
+            elif family(master) == "INV":
+                cost = self.estimate(inputs[0][1], not inverted, memo)
+            else:
+                costs = [1 + sum(self.estimate(item, inputs_inverted, memo) for _, item in inputs)
+                         for inputs_inverted, output_inverted in self.twins[master] if output_inverted == inverted]
+                if inverted:
+                    costs.append(1 + self.estimate(net, False, memo))
+                cost = min(costs)
+        memo[(net, inverted)] = cost
+        return cost
+
+    def inverter(self, net, inverted):
+        """One polarity of a patched net by an inverter on the other."""
+        source = self.layout_net(net, not inverted)
+        if inverted:
+            output = self.complement[net] = f"{self.prefix}complement_{safe(net)}"
+            self.edits.append(["cell", f"{self.prefix}ninv_{safe(net)}", "INVx1_ASAP7_75t_L",
+                               {"A": source, "Y": output}])
+            self.summary["cells"].append(f"inverter for the complement of {net}")
+        else:
+            output = self.new_net(net)
+            self.edits.append(["cell", f"{self.prefix}inv_{safe(net)}", "INVx1_ASAP7_75t_L",
+                               {"A": source, "Y": output}])
+            self.summary["cells"].append(f"inverter for {net}")
+        return output
+
+    def cover(self, net):
+        """Base nets whose OR, each net taken in one polarity, is the patched net's logic or its complement.
+
+        Synthesis groups wide terms (the request and clash terms of a grant) in its own way, so the patched net
+        often has no equal in the base while every term of it does. A term counts where its value lies within
+        the net's on every pattern and it reads no leaf that the net does not read."""
+        if self.pool is None:
+            self.pool = [(key[1], self.base_logic.support[members[0][-1]], key)
+                         for key, members in self.by_key.items() if key[0] == "value"]
+        self.patched_logic.evaluate(net)
+        value = self.patched_logic.value[net]
+        support = self.patched_logic.support[net]
+        if support.bit_count() >= MARK_BITS // 2:
+            return None
+        inside = [(item, key) for item, mark, key in self.pool if not mark & ~support]
+        best = None
+        for target_inverted in (False, True):
+            target = ~value & MASK if target_inverted else value
+            terms = []
+            for item, key in inside:
+                if not item & ~target:
+                    terms.append((item, key, False))
+                elif not ~item & ~target & MASK:
+                    terms.append((~item & MASK, key, True))
+            left = target
+            chosen = []
+            while left and terms and len(chosen) <= COVER_LITERALS:
+                item, key, term_inverted = max(terms, key=lambda term: (term[0] & left).bit_count())
+                terms.remove((item, key, term_inverted))
+                if not item & left:
+                    break
+                layout = self.base_net_of(key, support)
+                if layout is None:
+                    continue
+                chosen.append((layout, term_inverted))
+                left &= ~item
+            if left or len(chosen) < 2 or len(chosen) > COVER_LITERALS:
+                continue
+            if not self.cover_agrees(net, chosen, target_inverted):
+                continue
+            cost = self.or_tree(net, chosen, False, emit=False)
+            if best is None or cost < best[0]:
+                best = (cost, target_inverted, chosen)
+        return best
+
+    def cover_agrees(self, net, terms, inverted):
+        """Whether the OR of the terms is the patched net's logic (or its complement) by truth table, where the
+        cones read few leaves. A rare condition that no pattern reaches (a reset while a read-back is pending)
+        would otherwise go unseen. Larger cones rest on the patterns and the equivalence check."""
+        first = self.patched_logic.cone(net)
+        cones = [self.base_logic.cone(layout) for layout, _ in terms]
+        support = inputs_of(first)
+        for cone in cones:
+            support |= inputs_of(cone)
+        if len(support) > COVER_LEAVES:
+            return True
+        support = sorted(support, key=leaf_order)
+        bits = min(len(support), TABLE_LEAVES)
+        columns = {leaf: variable_pattern(index, bits) for index, leaf in enumerate(support[:bits])}
+        high = support[bits:]
+        ones = (1 << (1 << bits)) - 1
+        for block in range(1 << len(high)):
+            for index, leaf in enumerate(high):
+                columns[leaf] = ones if block >> index & 1 else 0
+            union = 0
+            for (_, term_inverted), cone in zip(terms, cones):
+                table = self.base_logic.truth_table(cone, columns, bits)
+                union |= ~table & ones if term_inverted else table
+            table = self.patched_logic.truth_table(first, columns, bits)
+            if union != (~table & ones if inverted else table):
+                return False
+        return True
+
+    def or_tree(self, net, terms, output_inverted, emit=True):
+        """OR of the terms (layout net, taken inverted), or its complement, from two- and three-input gates.
+        Gives the output net, or with emit unset the count of gates."""
+        items = list(terms)
+        count = 0
+        while True:
+            polarities = {term_inverted for _, term_inverted in items}
+            if len(items) == 1:
+                layout, term_inverted = items[0]
+                if term_inverted == output_inverted:
+                    return layout if emit else count
+                group, inputs_inverted, last = items, term_inverted, True
+            elif len(items) <= 3 and len(polarities) == 1:
+                group, inputs_inverted, last = items, polarities.pop(), True
+            else:
+                flipped = [item for item in items if item[1]]
+                plain_items = [item for item in items if not item[1]]
+                larger = flipped if len(flipped) >= len(plain_items) else plain_items
+                if len(larger) == 1:
+                    larger = flipped
+                group, inputs_inverted, last = larger[:3], larger[0][1], False
+            count += 1
+            output_complemented = output_inverted if last else False
+            if len(group) == 1:
+                master, pin, pins = "INVx1_ASAP7_75t_L", "Y", ["A"]
+            else:
+                family_master = "OR2x2_ASAP7_75t_L" if len(group) == 2 else "OR3x1_ASAP7_75t_L"
+                master, pin = self.twins[family_master][(inputs_inverted, output_complemented)]
+                pins = ["A", "B", "C"][:len(group)]
+            if last and emit:
+                if output_inverted:
+                    output = self.complement[net] = f"{self.prefix}complement_{safe(net)}"
+                else:
+                    output = self.new_net(net)
+            else:
+                output = f"{self.prefix}cover_{safe(net)}_{count}"
+            if emit:
+                connections = {item_pin: layout for item_pin, (layout, _) in zip(pins, group)}
+                connections[pin] = output
+                self.edits.append(["cell", f"{self.prefix}cover_{safe(net)}_{count}_{'n' if output_inverted else 'p'}",
+                                   master, connections])
+                self.summary["cells"].append(f"cover of {net} {master}")
+            if last:
+                return output if emit else count
+            for item in group:
+                items.remove(item)
+            items.append((output, False))
+
+    def layout_net(self, net, inverted=False):
+        """Layout net that carries the patched net's logic (or its complement), built where the start layout
+        has none."""
+        cache = self.complement if inverted else self.built
+        if net in cache:
+            return cache[net]
+        found = self.available(net, inverted)
         if found:
-            self.built[net] = found
+            cache[net] = found
             return found
         source = self.patched.driver.get(net)
         if source is None:
             raise SystemExit(f"eco: patched net {net} has no driver")
         name, pin = source
         if name == "port":
+            if inverted:
+                return self.inverter(net, inverted)
             raise SystemExit(f"eco: input port {pin} is not in the start layout")
         master, pins = self.patched.cells[name]
         role = kind(master)
         if role == "buffer":
-            self.built[net] = self.layout_net(self.patched_logic.inputs(name)[0][1])
-            return self.built[net]
-        if role == "register":
-            return self.new_register(register_key(name))
+            cache[net] = self.layout_net(self.patched_logic.inputs(name)[0][1], inverted)
+            return cache[net]
         if role in ("gate", "macro"):
             raise SystemExit(f"eco: {name} ({master}) is new; the ECO adds no clock gate or macro")
+        if role == "register":
+            if inverted:
+                return self.inverter(net, inverted)
+            return self.new_register(register_key(name))
 
-        # The complement in the base costs one inverter in place of a cone.
-        value = self.patched_logic.value[net]
-        if key[0] == "value":
-            complement = self.base_net_of(("value", ~value & MASK))
-            if complement:
+        # The other polarity in the base or among the new cells costs one inverter in place of a cone.
+        if self.available(net, not inverted):
+            return self.inverter(net, inverted)
+
+        # Terms of the base, where they cost fewer cells than the patched cone. Equal patterns prove nothing
+        # where a new register acts seldom, so logic behind one is copied.
+        if COVERS and self.patched_logic.key(net)[0] == "value" and \
+                not (net in self.behind_new and not self.base_behind_new):
+            cover = self.cover(net)
+            if cover and cover[0] < self.estimate(net, inverted, {}):
+                _, target_inverted, terms = cover
+                return self.or_tree(net, terms, target_inverted != inverted)
+
+        # An inverter of the patched netlist goes into the polarity of its input.
+        inputs = self.patched_logic.inputs(name)
+        if family(master) == "INV" and master in self.twins:
+            cache[net] = self.layout_net(inputs[0][1], not inverted)
+            return cache[net]
+
+        # A twin of the cell on the complements of its inputs, or with the output inverted, where the
+        # complements cost fewer cells. Ties keep the patched cell.
+        outputs = [item for item in pins if self.directions.get(master, {}).get(item) == "OUTPUT"]
+        choice = None
+        if len(outputs) == 1 and master in self.twins:
+            memo = {}
+            options = []
+            for (inputs_inverted, output_inverted), (twin, twin_pin) in self.twins[master].items():
+                if output_inverted == inverted:
+                    cost = sum(self.estimate(item, inputs_inverted, memo) for _, item in inputs)
+                    options.append((cost, inputs_inverted, twin, twin_pin))
+            if inverted:
+                options.append((1 + self.estimate(net, False, memo), None, None, None))
+            if options:
+                choice = min(options, key=lambda item: (item[0], item[1] is None, item[1] is True))
+        if inverted and (choice is None or choice[1] is None):
+            return self.inverter(net, inverted)
+        if choice is not None and (choice[1] or inverted):
+            _, inputs_inverted, twin, twin_pin = choice
+            connections = {}
+            for input_pin, input_net in inputs:
+                connections[input_pin] = self.layout_net(input_net, inputs_inverted)
+            if inverted:
+                output = self.complement[net] = f"{self.prefix}complement_{safe(net)}"
+            else:
                 output = self.new_net(net)
-                self.edits.append(["cell", f"{self.prefix}inv_{safe(net)}", "INVx1_ASAP7_75t_L",
-                                   {"A": complement, "Y": output}])
-                self.summary["cells"].append(f"inverter for {net}")
-                return output
+            connections[twin_pin] = output
+            self.edits.append(["cell", f"{self.prefix}{safe(name)}", twin, connections])
+            self.summary["cells"].append(f"{name} {twin} for {master}")
+            return output
 
         output = self.new_net(net)
         connections = {}
-        for input_pin, input_net in self.patched_logic.inputs(name):
+        for input_pin, input_net in inputs:
             connections[input_pin] = self.layout_net(input_net)
         # The other output of a two-output cell (a full adder's carry or sum) stays open where the layout
-        # already carries its logic, since a net may have one driver only.
-        for output_pin in [item for item in pins if self.directions.get(master, {}).get(item) == "OUTPUT"]:
+        # or another new cell already carries its logic, since a net may have one driver only.
+        for output_pin in outputs:
             other = pins[output_pin]
             if other == net or other not in self.built:
                 connections[output_pin] = output if other == net else self.new_net(other)
-            elif self.built[other].startswith(self.prefix):
-                connections[output_pin] = self.built[other]
         self.edits.append(["cell", f"{self.prefix}{safe(name)}", master, connections])
         self.summary["cells"].append(f"{name} {master}")
         return output
@@ -687,8 +1040,16 @@ class Plan:
             return True
         key = self.patched_logic.key(net)
         if key != self.base_logic.key(base_net):
-            return key[0] == "value" or not same_logic(self.patched_logic, net, self.base_logic, base_net)
-        return False
+            if key[0] == "value" or same_logic(self.patched_logic, net, self.base_logic, base_net):
+                return key[0] == "value"
+            # A net whose rare value no pattern reaches (a histogram bin that all eight samples of a beat fall
+            # into) can be neither told apart nor sampled. Where both nets hold one value over every pattern,
+            # read the same leaves and no new register is behind them, it counts as unchanged, and the
+            # equivalence check decides it with the rest.
+            value = self.patched_logic.value[net]
+            return not (value in (0, MASK) and value == self.base_logic.value[base_net]
+                        and self.patched_logic.support[net] == self.base_logic.support[base_net])
+        return not self.agrees(net, base_net)
 
     def compare(self, net, base_net):
         """Sorts a sink into the pairs that changed and those that did not, and tells which."""
@@ -701,13 +1062,7 @@ class Plan:
     def move(self, base_net, net, inverted):
         """Loads of a base net go to the layout net of a patched one, or of its complement."""
         source = self.layout.net_for(self.base_original, base_net)
-        target = self.layout_net(net)
-        if inverted:
-            output = f"{self.prefix}inverted_{safe(base_net)}"
-            self.edits.append(["cell", f"{self.prefix}inverter_{safe(base_net)}", "INVx1_ASAP7_75t_L",
-                               {"A": target, "Y": output}])
-            self.summary["cells"].append(f"inverter for the loads of {base_net}")
-            target = output
+        target = self.layout_net(net, inverted)
         self.edits.append(["move", source, target])
         self.summary["moved loads"].append(f"{base_net} to {'the complement of ' if inverted else ''}{net}")
 
@@ -715,11 +1070,13 @@ class Plan:
         """Compares every sink, and with build set also makes the edits."""
         patched = self.patched
         if not build:
-            self.layout_net = lambda net: None
+            self.layout_net = lambda net, inverted=False: None
             self.new_register = lambda key: None
         for base_net, net, inverted in moves:
             self.move(base_net, net, inverted)
+        # Base nets found while the moved nets were barred may be taken now.
         self.excluded = set()
+        self.found = {}
 
         # Registers whose logic changed, and new registers
         for key, name in sorted(self.patched_registers.items()):
@@ -848,7 +1205,7 @@ def fan_in(netlist, logic, nets):
     return seen
 
 
-def rectification(plan, base, base_logic, patched, patched_logic, layout):
+def rectification(plan, base, base_logic, patched, patched_logic, layout, at_rest=()):
     """Base nets whose loads can take a patched net's logic, so that the logic behind them stays.
 
     A patch that changes a signal with a wide fan-out (a grant, an enable) changes every register behind it,
@@ -932,11 +1289,20 @@ def rectification(plan, base, base_logic, patched, patched_logic, layout):
             pairs.append((distance, -reach[net], net, partner, inverted))
     descended = sorted(votes.items(), key=lambda item: -item[1])[:RECTIFY_CANDIDATES // 2]
     pairs = [(0, 0, net, partner, False) for (net, partner), _ in descended] + sorted(pairs)
+    # Pairs found with the new registers at rest come first. One base signal may have several patched
+    # partners there (each step of a selection by a new register), so each partner is a candidate of its own
+    # and the scoring picks the one that leaves the logic behind it unchanged.
+    pairs = [(-1, 0, net, partner, inverted) for net, partner, inverted in at_rest] + pairs
     candidates = []
     seen = set()
+    seen_at_rest = set()
     for distance, _, net, partner, inverted in pairs:
         value = base_logic.value[net]
-        if canonical(value) in seen:
+        if distance < 0:
+            if (canonical(value), partner) in seen_at_rest:
+                continue
+            seen_at_rest.add((canonical(value), partner))
+        elif canonical(value) in seen:
             continue
         seen.add(canonical(value))
         members = set(by_value[canonical(value)])
@@ -950,7 +1316,7 @@ def rectification(plan, base, base_logic, patched, patched_logic, layout):
             group.append((member, partner, inverted != (base_logic.value[member] != value)))
         if group:
             candidates.append(group)
-        if len(candidates) >= RECTIFY_CANDIDATES:
+        if len(candidates) >= RECTIFY_CANDIDATES + len(at_rest):
             break
     if not candidates:
         return []
@@ -1059,6 +1425,72 @@ def new_register_fronts(plan, base, base_logic, patched, patched_logic, layout):
     return pairs
 
 
+def at_rest_fronts(plan, base, base_logic, patched, patched_logic, layout, directions, functions):
+    """Base signals that logic behind a new register takes over, found with the new registers at rest.
+
+    Each patch gives its new registers a value at which the revision before it is kept: a margin of 0, the
+    rotation's first engine at 0. With every new register held at 0, a patched net behind them that equals a
+    base net is a place where the patch acts on that base signal (a grant under a new order), and moving
+    the base net's loads to it leaves the logic behind it as it stands. The pairs, nearest the new registers
+    first, go to rectification, whose scoring decides which are taken; the equivalence check decides the
+    result."""
+    new_keys = {register_key(name) for name, (master, _) in patched.cells.items()
+                if kind(master) == "register" and register_key(name) not in plan.registers}
+    if not new_keys:
+        return []
+    rest = Logic(patched, directions, functions, {})
+    starts = []
+    for name, (master, pins) in patched.cells.items():
+        if kind(master) == "register" and register_key(name) in new_keys and "QN" in pins:
+            # QN at 1 is the register at 0.
+            rest.fixed[("register", register_key(name), "QN")] = MASK
+            starts.append(pins["QN"])
+    readers = defaultdict(list)
+    for name, (master, pins) in patched.cells.items():
+        if kind(master) not in ("logic", "buffer"):
+            continue
+        outputs = [net for pin, net in pins.items() if patched.driver.get(net) == (name, pin)]
+        for pin, net in pins.items():
+            if net not in outputs:
+                readers[net].extend(outputs)
+    depth = {net: 0 for net in starts}
+    level = list(starts)
+    while level:
+        following = []
+        for source in level:
+            for net in readers.get(source, []):
+                if net not in depth:
+                    depth[net] = depth[source] + 1
+                    following.append(net)
+        level = following
+    by_value = defaultdict(list)
+    for net in base.nets():
+        if base_logic.leaf(net) is None and net in base_logic.value and layout.net_for(base, net) \
+                and not any(load[0] == "port" for load in base.loads.get(net, [])):
+            by_value[canonical(base_logic.value[net])].append(net)
+    # Synthesis may copy a signal for its loads, and each step of a selection by a new register equals the
+    # base signal at rest too, so each base signal keeps a few partners.
+    pairs = []
+    partners = defaultdict(int)
+    for net, level in sorted(depth.items(), key=lambda item: (item[1], item[0])):
+        if level == 0 or patched_logic.leaf(net) is not None:
+            continue
+        rest.evaluate(net)
+        patched_logic.evaluate(net)
+        value = rest.value[net]
+        if rare(value) or value == patched_logic.value[net]:
+            continue
+        members = by_value.get(canonical(value))
+        if not members or partners[canonical(value)] >= AT_REST_PARTNERS:
+            continue
+        partners[canonical(value)] += 1
+        member = min(members, key=lambda item: (kind(base.cells[base.driver[item][0]][0]) == "buffer", item))
+        pairs.append((member, net, base_logic.value[member] != value))
+        if len(pairs) >= AT_REST_CANDIDATES:
+            break
+    return pairs
+
+
 def substituted(base, patched, patched_logic, pairs, registers):
     """The base netlist with each paired net's loads on a copy of the patched net's cone."""
     netlist = Netlist.__new__(Netlist)
@@ -1133,7 +1565,10 @@ def main():
     parser.add_argument("--prefix", required=True, help="name prefix of new cells and nets")
     parser.add_argument("--edits", required=True)
     parser.add_argument("--summary", required=True)
+    parser.add_argument("--no-covers", action="store_true", help="copy the patched gates, never covers of base nets")
     arguments = parser.parse_args()
+    global COVERS
+    COVERS = not arguments.no_covers
 
     # The start layout is compared with the patched netlist directly. Its nets mostly keep the names that
     # synthesis gave them, but placement and repair also rebuild logic under the old names: in run 09, 316
@@ -1179,9 +1614,12 @@ def main():
         other = Plan(moved, moved_logic, patched, patched_logic, layout, directions, arguments.prefix)
         other.base_original = base
         other.run(build=False)
-        pairs += rectification(other, moved, moved_logic, patched, patched_logic, layout)
+        rest = at_rest_fronts(other, moved, moved_logic, patched, patched_logic, layout, directions, functions)
+        pairs += rectification(other, moved, moved_logic, patched, patched_logic, layout, rest)
     else:
-        pairs = rectification(plan, base, base_logic, patched, patched_logic, layout)
+        rest = at_rest_fronts(plan, base, base_logic, patched, patched_logic, layout, directions, functions)
+        print(f"eco: {len(rest)} base nets that patched logic equals with the new registers at rest")
+        pairs = rectification(plan, base, base_logic, patched, patched_logic, layout, rest)
     if pairs:
         moved = substituted(base, patched, patched_logic, pairs, plan.registers)
         moved_logic = Logic(moved, directions, functions, table)
@@ -1218,7 +1656,8 @@ def main():
     lines = ["eco: %(registers)d registers with new logic, %(new)d new registers, %(cells)d new gates, "
              "%(moves)d nets whose loads move, %(clocks)d clock changes, %(pins)d clock-gate and macro pins, "
              "%(ports)d ports" % figures]
-    lines.append(f"eco: {len(set(plan.built.values()) & layout.reused)} layout nets take new loads")
+    taken = set(plan.built.values()) | set(plan.complement.values())
+    lines.append(f"eco: {len(taken & layout.reused)} layout nets take new loads")
     for title in ("changed registers", "new registers", "moved loads", "changed clocks", "changed pins",
                   "changed ports", "renamed", "registers left in place", "cells"):
         for item in summary[title]:
