@@ -7,7 +7,7 @@ SIGNOFF_CONFIG := signoff/wpe.toml
 PLACED_DEF := build/flow/3_place.def
 CHECKS := build/checks
 
-.PHONY: model-test bench signoff-function signoff-early ci signoff equiv xcheck xcheck-rtl xcheck-netlist slvt-share \
+.PHONY: model-test bench signoff-function signoff-early ci signoff equiv equiv-synth equiv-netlists equiv-eco xcheck xcheck-rtl xcheck-netlist slvt-share \
         keepout scan-shift port-spread
 
 model-test:
@@ -88,6 +88,31 @@ equiv: $(NETLIST) $(STAGES)/$(DESIGN_NAME).v
 	$(call equiv_reference,$(CHECKS)/equiv/inputs/ref.v) > $(CHECKS)/equiv/reference.log 2>&1 \
 	  || { tail -5 $(CHECKS)/equiv/reference.log; exit 1; }
 	$(call equiv_run,$(CHECKS)/equiv)
+
+# Equivalence of an ECO layout, in two steps
+# Against the patched RTL directly, the checker ended undecided on every ECO layout it was given, and one of
+# them held a real difference (a lost reset). So the checker proves the patched RTL's synthesis equal to the
+# RTL, and ABC's combinational check proves the layout netlist equal to that synthesis, with registers, clock
+# gates and macros paired by name and scan held off.
+equiv-synth: $(STAGES)/$(DESIGN_NAME).v
+	@cmp -s $(STAGES)/$(DESIGN_NAME).v $(SYNTH_NETLIST) \
+	  || { echo "equivalence: $(SYNTH_NETLIST) differs from a new synthesis of the RTL; rerun the synthesis"; exit 1; }
+	@rm -rf $(CHECKS)/equiv_synth
+	@mkdir -p $(CHECKS)/equiv_synth/inputs
+	@echo "equivalence of $(SYNTH_NETLIST) with $(RTL_LIST)"
+	python3 scripts/drop_outputs.py $(SYNTH_NETLIST) $(CHECKS)/equiv_synth/inputs/net.v scan_out
+	cp -r $(STAGES)/st $(CHECKS)/equiv_synth/inputs/st
+	$(call equiv_reference,$(CHECKS)/equiv_synth/inputs/ref.v) > $(CHECKS)/equiv_synth/reference.log 2>&1 \
+	  || { tail -5 $(CHECKS)/equiv_synth/reference.log; exit 1; }
+	$(call equiv_run,$(CHECKS)/equiv_synth)
+
+equiv-netlists: $(NETLIST) $(SYNTH_NETLIST)
+	@echo "equivalence of $(LAST_DEF) with $(SYNTH_NETLIST)"
+	python3 scripts/netlist_cec.py --golden $(SYNTH_NETLIST) --candidate $(NETLIST) \
+	  --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --liberty $(SLOW_LIB_FILES) \
+	  --hold scan_en=0 scan_mode=0 --drop-output scan_out --work $(CHECKS)/cec
+
+equiv-eco: equiv-synth equiv-netlists
 
 # Control outputs after reset, from unknown inputs
 xcheck: xcheck-rtl xcheck-netlist
