@@ -297,6 +297,44 @@ proc nearest_leaf {clock point} {
     lindex [lsort -integer -index 0 $best] 0 1
 }
 
+# A new register launches its logic from the leaf with the earliest clock within reach of its place, or else
+# from the nearest leaf. The new registers of both ECOs are settings or state that feed long new logic
+# (the margin's adders, the grant order), written from paths with time in hand: the margin register on the
+# nearest leaf launched 42 ps after its threshold registers captured, and missed setup by 54 ps at SS.
+set leaf_reach [expr {30 * $dbu}]
+
+proc leaf_arrival {net} {
+    foreach pin [get_pins -quiet -of_objects [get_nets -quiet [$net getName]]] {
+        if {[string match */CLK [get_full_name $pin]] && [get_property $pin direction] eq "input"} {
+            return [get_property $pin arrival_max_rise]
+        }
+    }
+    return {}
+}
+
+proc early_leaf {clock point} {
+    if {![info exists ::leaf_timing]} {
+        estimate_parasitics -placement
+        set ::leaf_timing 1
+    }
+    lassign $point x y
+    set best {}
+    foreach leaf [leaves_of $clock] {
+        lassign [lindex $leaf 1] leaf_x leaf_y
+        if {abs($leaf_x - $x) + abs($leaf_y - $y) > $::leaf_reach} continue
+        set arrival [leaf_arrival [lindex $leaf 0]]
+        if {$arrival ne ""} {
+            lappend best [list $arrival [lindex $leaf 0]]
+        }
+    }
+    if {![llength $best]} {
+        return [nearest_leaf $clock $point]
+    }
+    lassign [lindex [lsort -real -index 0 $best] 0] arrival leaf
+    puts "eco: leaf [$leaf getName] at [format %.1f $arrival] ps"
+    return $leaf
+}
+
 proc join_clock {flop clock} {
     set pin [$flop findITerm CLK]
     touch [$pin getNet]
@@ -417,7 +455,7 @@ foreach item [dict get $edits register] {
         set flop [make_cell $master [db_name $name] $x $y]
         lappend new_cells $flop
         [$flop findITerm QN] connect [net_named [dict get $pins QN]]
-        [$flop findITerm CLK] connect [nearest_leaf $clock [list $x $y]]
+        [$flop findITerm CLK] connect [early_leaf $clock [list $x $y]]
         touch [[$flop findITerm CLK] getNet]
         puts "eco: [$flop getName] linked into its chain behind [link_scan $flop]"
     }
