@@ -13,19 +13,23 @@ eco_start_b0 = $(ECO_ROOT)/margin/flow
 # The base layout is only read, never remade from here: as a prerequisite, the flow's own rules for build/flow
 # would first rebuild it from the present RTL. b0 waits for margin's layout.
 eco_after_b0 = $(ECO_ROOT)/margin/flow/6_final.odb
-ECO_CHECKS := equiv xcheck-netlist slvt-share keepout scan-shift port-spread
+ECO_CHECKS := equiv-eco xcheck-netlist slvt-share keepout scan-shift port-spread
 
 # Cones
-# The new logic is copied from a second synthesis of the patched RTL at 85 % of the core period, the clock
-# of the SDC (ECO_CLOCK_PERIOD) being replaced by ECO_CONE_PERIOD. Synthesis times with ideal clocks and
+# The new logic is copied from a second synthesis of the patched RTL at a shorter period, the clock of the
+# SDC (ECO_CLOCK_PERIOD) being replaced by each revision's cone period. Synthesis times with ideal clocks and
 # wires: the margin ECO's threshold adders, copied from the flow's own synthesis, missed setup by 365 ps once
-# routed, and repair closed them only with 1,800 changed cells. Copied from this one, repair closed them with
-# 63. The flow's own synthesis stays the netlist that the equivalence check compares with.
+# routed. At 572.4 ps (85 %) they became ripple adders that missed by 24 to 54 ps on the base layout, at
+# 470 ps they met with 267 changed instances, and at 520 ps with 241 (run 15). The flow's own synthesis
+# stays the netlist that the equivalence check compares with.
 ECO_CLOCK_PERIOD := 673.4
-ECO_CONE_PERIOD := 572.4
+eco_cone_period_margin := 520
+eco_cone_period_b0 := 520
+eco_cone_options_margin :=
+eco_cone_options_b0 :=
 
 .PHONY: eco-layout eco-checks $(foreach revision,$(ECO_REVISIONS),eco-layout-$(revision) eco-synth-$(revision) \
-        eco-checks-$(revision))
+        eco-checks-$(revision) eco-views-$(revision))
 
 eco-layout: $(foreach revision,$(ECO_REVISIONS),eco-layout-$(revision))
 eco-checks: $(foreach revision,$(ECO_REVISIONS),eco-checks-$(revision))
@@ -38,7 +42,7 @@ define eco_revision
 eco_flow_$(1) := $(ECO_ROOT)/$(1)/flow
 eco_rtl_$(1) := $(ECO_ROOT)/$(1)/rtl/files.f
 
-eco-layout-$(1): $$(eco_flow_$(1))/6_final.gds
+eco-layout-$(1): $$(eco_flow_$(1))/6_final.gds $$(eco_flow_$(1))/eco.png
 
 # Synthesis of the patched RTL, by the flow's own rule, so that the equivalence check finds the same netlist,
 # and again on the shorter period for the cones
@@ -51,15 +55,15 @@ eco-synth-$(1): $$(eco_flow_$(1))/cone/func.sdc
 # Rewritten only when its content changes, since the period is a setting of this file
 $$(eco_flow_$(1))/cone/func.sdc: $$(SDC_FILE) FORCE
 	@mkdir -p $$(@D)
-	@sed 's/$$(subst .,\.,$$(ECO_CLOCK_PERIOD))/$$(ECO_CONE_PERIOD)/g' $$< > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$$@: period $$(ECO_CONE_PERIOD) ps"; fi
+	@sed 's/$$(subst .,\.,$$(ECO_CLOCK_PERIOD))/$$(eco_cone_period_$(1))/g' $$< > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$$@: period $$(eco_cone_period_$(1)) ps"; fi
 
 $$(eco_flow_$(1))/eco.sum: eco-synth-$(1) $$(eco_after_$(1)) FORCE
 	@test -f $$(eco_start_$(1))/6_final.odb || { echo "no start layout in $$(eco_start_$(1))"; exit 1; }
 	$$(call content_sum,$$(eco_start_$(1))/6_final.odb $$(eco_start_$(1))/6_final.v \
 	  $$(eco_flow_$(1))/synth/$$(DESIGN_NAME).v $$(eco_flow_$(1))/cone/synth/$$(DESIGN_NAME).v \
 	  scripts/eco_cones.py flow/eco.tcl flow/scan_stitch.tcl $$(layout_inputs) $$(wildcard $$(FLOW_HOOKS)/eco/*.tcl),\
-	  "$$(LAYOUT_DONT_USE_CELLS)" "$$(FILL_CELLS)" $$(NUM_CORES) $$(layout_settings))
+	  "$$(LAYOUT_DONT_USE_CELLS)" "$$(FILL_CELLS)" $$(NUM_CORES) $$(layout_settings) "$$(eco_cone_options_$(1))")
 
 # Cones, edits, routing and repair
 # The cones are found on the start layout's own netlist, against the second patched synthesis. The edit list
@@ -70,7 +74,7 @@ $$(eco_flow_$(1))/6_final.odb: $$(eco_flow_$(1))/eco.sum
 	python3 scripts/eco_cones.py --layout $$(eco_start_$(1))/6_final.v \
 	  --patched $$(eco_flow_$(1))/cone/synth/$$(DESIGN_NAME).v \
 	  --lef $$(TECH_LEF) $$(SC_LEF) $$(ADDITIONAL_LEFS) --liberty $$(SLOW_LIB_FILES) --prefix eco_$(1)_ \
-	  --edits $$(eco_flow_$(1))/eco/edits.txt \
+	  --edits $$(eco_flow_$(1))/eco/edits.txt $$(eco_cone_options_$(1)) \
 	  --summary $$(eco_flow_$(1))/eco/summary.txt > $$(eco_flow_$(1))/logs/eco_cones.log 2>&1 \
 	  || { tail -5 $$(eco_flow_$(1))/logs/eco_cones.log; exit 1; }
 	@head -3 $$(eco_flow_$(1))/eco/summary.txt
@@ -97,6 +101,18 @@ $$(eco_flow_$(1))/6_final.gds: $$(eco_flow_$(1))/6_final.odb $$(eco_flow_$(1))/k
 	  > $$(eco_flow_$(1))/logs/gds.log 2>&1 || { tail -20 $$(eco_flow_$(1))/logs/gds.log; exit 1; }
 	@grep -E "ERROR|WARNING" $$(eco_flow_$(1))/logs/gds.log || true
 
+# Picture of the ECO layout, with the cells that the ECO placed picked out
+$$(eco_flow_$(1))/eco.png: $$(eco_flow_$(1))/6_final.odb flow/image.tcl
+	IMAGE_DEF=$$(eco_flow_$(1))/6_final.def IMAGE_FILE=$$@ IMAGE_WIDTH=1600 IMAGE_SELECT='eco_$(1)_*' \
+	  QT_QPA_PLATFORM=offscreen $$(OPENROAD) -gui -no_splash -no_init -exit flow/image.tcl \
+	  > $$(eco_flow_$(1))/logs/image_eco.log 2>&1 || { tail -5 $$(eco_flow_$(1))/logs/image_eco.log; exit 1; }
+
+# Hand-off views of the revision from its ECO layout. The sub-make takes the layout as it stands (-o), so that
+# the flow's own rules never remake it from the patched RTL.
+eco-views-$(1): $$(eco_flow_$(1))/6_final.gds
+	$$(MAKE) --no-print-directory views BUILD=$$(eco_flow_$(1)) RTL_LIST=$$(eco_rtl_$(1)) \
+	  -o $$(eco_flow_$(1))/6_final.odb -o $$(eco_flow_$(1))/6_final.gds
+
 # The project's own checks on the revision, against its patched RTL
 # Their working files go to the flow folder, beside the layout they judge. Every check runs, and any failure
 # fails the target.
@@ -106,5 +122,8 @@ eco-checks-$(1):
 endef
 
 $(foreach revision,$(ECO_REVISIONS),$(eval $(call eco_revision,$(revision))))
+
+# make views hands off B0 beside the base
+views: eco-views-b0
 
 endif

@@ -90,6 +90,18 @@ else
   skip port_spread "the flow builds no clock tree yet"
 fi
 
+# Revisions after the ECOs: each is made from the one before, signed off under its own configuration and
+# judged by the own checks against its patched RTL; then the hand-off views of the base and of B0
+if [ "$suite" = signoff ]; then
+  step eco_sources make eco-sources
+  for revision in margin b0; do
+    step "eco_${revision}_layout" make "eco-layout-$revision"
+    step "eco_${revision}_signoff" signoff run "signoff/wpe_$revision.toml" --record --out "build/eco/$revision/signoff"
+    step "eco_${revision}_checks" make "eco-checks-$revision"
+  done
+  step views make views
+fi
+
 echo "open (listed in signoff/pending): $open, left out: $skipped"
 echo "$passed passed, $failed failed, $((open + skipped)) skipped"
 [ "$failed" -eq 0 ]

@@ -84,9 +84,19 @@ reason = "the core holds the read data from before ack rises until the next acce
 start = "build/flow/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["M8", "V8", "M9"]
+except = ["u_regs.margin_q*"]
+reason = "the eight margin flops that the ECO adds join existing leaves of the free clock as new sinks; no clock cell is added, moved or resized"
 
 # At most 300 instances added, resized or moved
 [[goal]]
 figure = "eco_changes"
 value = "cells_added + cells_resized + cells_moved"
 max = 300
+
+# Own checks of the ECO layout that must fail on a planted fault
+[[fault]]
+name = "eco_and_made_or"
+build = "python3 tests/faults/damage_layout.py gate build/eco/margin/flow/6_final.def"
+command = "make -o build/eco/margin/flow/synth/wpe.v equiv-netlists BUILD=build/eco/margin/flow RTL_LIST=build/eco/margin/rtl/files.f CHECKS=build/eco/margin/flow/checks"
+says = "NETLISTS DIFFER"
+needs = ["build/eco/margin/flow/6_final.def", "build/eco/margin/flow/synth/wpe.v"]
