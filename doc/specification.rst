@@ -1128,3 +1128,41 @@ to the cones of the four grant nets, but every register that the grant feeds see
 synthesis, the engines' address state, live, tag and valid flops, the macro pin registers of the window and CTU
 buffers, the crossbar's valid pipeline and the enables of a few engine clock gates. The layout ECO therefore has to
 cut at the grant nets and not copy those registers' cones.
+
+Layout ECO
+----------
+
+Each ECO is a stage on the routed database of the revision before it (``make eco-layout``, ``flow/eco.tcl``),
+with no new placement, tree or grid. The patched RTL is synthesised twice. The flow's own synthesis gives the
+netlist that the equivalence check and the sign-off compare with, and a second one at 520 ps gives the new
+logic, because synthesis sees no wires and at the core period it builds ripple adders that miss setup once
+routed (run 15).
+
+``scripts/eco_cones.py`` compares the start layout's netlist with the second synthesis by logic, over 16,384
+random patterns, with registers, clock gates and macros paired by name. A register whose next state differs gets
+the patched cone, and the cone reuses every start net that carries the logic it needs:
+
+* A start net counts only if it reads no leaf that the patched net does not read, and where both cones read at
+  most 22 leaves their truth tables must agree. Equal patterns alone once let the margin register reuse a write
+  enable that lost its reset while a read-back was pending.
+* Of equal nets the shallowest is taken, so that new logic reads a register's own output and not a far copy
+  behind repair inverters.
+* A gate can take the complement of an input or give the complement of its output through its twin cell (NAND
+  for AND and so on), and a net that the start holds only as an OR of its terms is built on those terms.
+
+A change of a signal with a wide fan-out, such as the grant, would rebuild every register behind it. The new
+registers of both ECOs have a value at which the revision before is kept (a margin of 0, the first engine 0), so
+with them held there the script finds the start nets that the patched logic replaces, and moves their loads to
+the new nets instead. In B0 this moves the loads of the four grant signals, and the logic behind them stays as
+it is.
+
+New cells go where their nets pull them, onto a spare cell of the same function within 15 um where there is
+one. A new flop takes the clock leaf with the earliest clock within 30 um and is linked into the scan chain of a
+nearby flop. Detailed placement runs with every start cell locked, and then electrical repair on placement
+estimates, incremental routing of the touched nets, and repair on extracted wires. The stage counts the
+instances that it added, resized or moved against the start and stops above 300.
+
+The equivalence check of the ECO layout has two steps, because the equivalence checker did not decide the ECO
+netlist against the patched RTL directly. It proves the patched synthesis equal to the patched RTL, and ABC's
+combinational check (``scripts/netlist_cec.py``) proves the layout netlist equal to that synthesis, with
+registers, clock gates and macros paired by name, every register's clock source compared, and scan held off.
