@@ -45,6 +45,8 @@ RECTIFY_ROUNDS = 24
 DESCENT_LEVELS = 8
 # A patched net that is an OR of base nets, each in either polarity, is built on them (up to this many)
 COVER_LITERALS = 12
+# Driver of the loads that move to a patched net
+MOVE_BUFFER = "BUFx12f_ASAP7_75t_SL"
 # Covers save cells but add gates on the way: the rotation's grant, built on covers, missed setup by 68 ps.
 COVERS = True
 COVER_LEAVES = 22
@@ -634,6 +636,7 @@ class Plan:
         self.built = {}
         # Layout nets that carry a patched net's complement, and base nets found for either polarity
         self.complement = {}
+        self.drivers = {}
         self.found = {}
         self.twins = polarity_twins(base_logic.functions, directions)
         self.pool = None
@@ -1060,10 +1063,19 @@ class Plan:
         return False
 
     def move(self, base_net, net, inverted):
-        """Loads of a base net go to the layout net of a patched one, or of its complement."""
+        """Loads of a base net go to the layout net of a patched one, or of its complement, through a buffer.
+
+        The loads of a signal with a wide fan-out (a grant) had a driver that repair sized for them, and the
+        patched cell is sized for none: B0's grant drove 30 fF from an OAI21x1, at 309 ps of slew. So each
+        polarity of a patched net drives the loads that move to it through one strong buffer."""
         source = self.layout.net_for(self.base_original, base_net)
-        target = self.layout_net(net, inverted)
-        self.edits.append(["move", source, target])
+        if (net, inverted) not in self.drivers:
+            target = self.layout_net(net, inverted)
+            name = f"{self.prefix}drive_{'n' if inverted else 'p'}_{safe(net)}"
+            self.edits.append(["cell", name, MOVE_BUFFER, {"A": target, "Y": name}])
+            self.summary["cells"].append(f"buffer for the loads that move to {net}")
+            self.drivers[(net, inverted)] = name
+        self.edits.append(["move", source, self.drivers[(net, inverted)]])
         self.summary["moved loads"].append(f"{base_net} to {'the complement of ' if inverted else ''}{net}")
 
     def run(self, moves=(), build=True):
