@@ -1160,7 +1160,11 @@ New cells go where their nets pull them, onto a spare cell of the same function 
 one. A new flop takes the clock leaf with the earliest clock within 30 um and is linked into the scan chain of a
 nearby flop. Detailed placement runs with every start cell locked, and then electrical repair on placement
 estimates, incremental routing of the touched nets, and repair on extracted wires. The stage counts the
-instances that it added, resized or moved against the start and stops above 300.
+instances that it added, resized or moved against the start, and the sign-off's goal holds the count to 300.
+The loads that move to a new net are driven through one strong buffer for each polarity, since the patched cell
+is sized for no load: B0's grant drove 30 fF from an OAI21x1 at 309 ps of slew. In B0 no net is built as a cover
+of start terms, because covers of cones wider than 22 leaves rest on the patterns, and one such cover of the
+rotated grant was wrong for lead 2 (run 16).
 
 The equivalence check of the ECO layout has two steps, because the equivalence checker did not decide the ECO
 netlist against the patched RTL directly. It proves the patched synthesis equal to the patched RTL, and ABC's
