@@ -105,7 +105,7 @@ $$(eco_flow_$(1))/6_final.gds: $$(eco_flow_$(1))/6_final.odb $$(eco_flow_$(1))/k
 
 # Picture of the ECO layout, with the cells that the ECO placed picked out
 $$(eco_flow_$(1))/eco.png: $$(eco_flow_$(1))/6_final.odb flow/image.tcl
-	IMAGE_DEF=$$(eco_flow_$(1))/6_final.def IMAGE_FILE=$$@ IMAGE_WIDTH=1600 IMAGE_SELECT='eco_$(1)_*' \
+	IMAGE_DEF=$$(eco_flow_$(1))/6_final.def IMAGE_FILE=$$@ IMAGE_WIDTH=800 IMAGE_SELECT='eco_$(1)_*' \
 	  QT_QPA_PLATFORM=offscreen $$(OPENROAD) -gui -no_splash -no_init -exit flow/image.tcl \
 	  > $$(eco_flow_$(1))/logs/image_eco.log 2>&1 || { tail -5 $$(eco_flow_$(1))/logs/image_eco.log; exit 1; }
 

@@ -16,3 +16,21 @@ wpe,synth_cells,77605
 wpe,throughput_per_engine,1
 wpe,timed_endpoints,80874
 wpe,wire_length_um,1.26856e+06
+wpe_margin,bench_engines,4
+wpe_margin,bench_latency_cycles,48
+wpe_margin,bench_pairs_per_32_cycles,4
+wpe_margin,cell_area_um2,15324.4
+wpe_margin,core_area_um2,101337
+wpe_margin,die_area_um2,104164
+wpe_margin,eco_changes,244
+wpe_margin,excepted_endpoints,336
+wpe_margin,exceptions,18
+wpe_margin,hold_slack_ns,0.011674
+wpe_margin,max_delays_ns,0.6734
+wpe_margin,period_ns,0.6734
+wpe_margin,power_mw,284.761
+wpe_margin,setup_slack_ns,0.006427
+wpe_margin,synth_cells,77798
+wpe_margin,throughput_per_engine,1
+wpe_margin,timed_endpoints,80906
+wpe_margin,wire_length_um,1.27671e+06
