@@ -1071,10 +1071,12 @@ class Plan:
         source = self.layout.net_for(self.base_original, base_net)
         if (net, inverted) not in self.drivers:
             target = self.layout_net(net, inverted)
+            # The buffer and its net are named apart, since a netlist reader refuses a cell and a net of one name.
             name = f"{self.prefix}drive_{'n' if inverted else 'p'}_{safe(net)}"
-            self.edits.append(["cell", name, MOVE_BUFFER, {"A": target, "Y": name}])
+            output = f"{self.prefix}driven_{'n' if inverted else 'p'}_{safe(net)}"
+            self.edits.append(["cell", name, MOVE_BUFFER, {"A": target, "Y": output}])
             self.summary["cells"].append(f"buffer for the loads that move to {net}")
-            self.drivers[(net, inverted)] = name
+            self.drivers[(net, inverted)] = output
         self.edits.append(["move", source, self.drivers[(net, inverted)]])
         self.summary["moved loads"].append(f"{base_net} to {'the complement of ' if inverted else ''}{net}")
 
