@@ -110,8 +110,11 @@ $$(eco_flow_$(1))/eco.png: $$(eco_flow_$(1))/6_final.odb flow/image.tcl
 	  > $$(eco_flow_$(1))/logs/image_eco.log 2>&1 || { tail -5 $$(eco_flow_$(1))/logs/image_eco.log; exit 1; }
 
 # Hand-off views of the revision from its ECO layout. The sub-make takes the layout as it stands (-o), so that
-# the flow's own rules never remake it from the patched RTL.
+# the flow's own rules never remake it from the patched RTL, and so it can't see that views are older than the
+# layout: those go first.
 eco-views-$(1): $$(eco_flow_$(1))/6_final.gds
+	@if [ -d $$(eco_flow_$(1))/views ] && [ -n "$$$$(find $$(eco_flow_$(1))/views -type f ! -newer $$(eco_flow_$(1))/6_final.odb)" ]; \
+	  then rm -rf $$(eco_flow_$(1))/views; echo "$$(eco_flow_$(1))/views: older than the layout, made again"; fi
 	$$(MAKE) --no-print-directory views BUILD=$$(eco_flow_$(1)) RTL_LIST=$$(eco_rtl_$(1)) \
 	  -o $$(eco_flow_$(1))/6_final.odb -o $$(eco_flow_$(1))/6_final.gds
 
