@@ -16,6 +16,24 @@ wpe,synth_cells,77605
 wpe,throughput_per_engine,1
 wpe,timed_endpoints,80874
 wpe,wire_length_um,1.26856e+06
+wpe_b0,bench_engines,4
+wpe_b0,bench_latency_cycles,48
+wpe_b0,bench_pairs_per_32_cycles,4
+wpe_b0,cell_area_um2,15347.7
+wpe_b0,core_area_um2,101337
+wpe_b0,die_area_um2,104164
+wpe_b0,eco_changes,685
+wpe_b0,excepted_endpoints,336
+wpe_b0,exceptions,18
+wpe_b0,hold_slack_ns,0.009988
+wpe_b0,max_delays_ns,0.6734
+wpe_b0,period_ns,0.6734
+wpe_b0,power_mw,284.794
+wpe_b0,setup_slack_ns,-0.041762
+wpe_b0,synth_cells,77378
+wpe_b0,throughput_per_engine,1
+wpe_b0,timed_endpoints,80914
+wpe_b0,wire_length_um,1.27933e+06
 wpe_margin,bench_engines,4
 wpe_margin,bench_latency_cycles,48
 wpe_margin,bench_pairs_per_32_cycles,4

@@ -1,0 +1,175 @@
+Run 16: the rotating-priority ECO (B0) on the margin layout
+===========================================================
+
+B0 was made by ``make eco-layout-b0`` on run 15's margin layout and judged by ``make eco-checks-b0`` and
+``signoff run signoff/wpe_b0.toml --record``. The layout is logically right but misses setup at SS by 41.8 ps
+(44.4 ps in the flow's own report) and changes 685 instances against the 300 allowed, so B0 is not signed off.
+
+.. image:: 16_eco_b0.png
+
+The picture shows the macros and, in green, the cells that the ECO placed: the rotated grant, the lead flops and
+the buffers of the moved loads, in the channel between the second and third macro columns at the south. The
+cells that repair resized keep their names and are not picked out.
+
+Cones
+-----
+
+The cones come from a synthesis of the patched RTL at 380 ps, without covers of start terms. With the lead
+register held at 0 the script found the start nets of the four grant signals (22 nets in both polarities, with
+their repair copies) and moved their loads to the new grant nets, each polarity through one ``BUFx12f``. That
+leaves the logic behind the grant as it stands: besides the 2 new lead flops only 4 histogram bits were copied
+again, as in run 15. Without the moves the cones of 490 registers would have needed 2,153 new cells.
+
+Figures
+-------
+
+The timing columns are the flow's own reports on extracted wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Start (run 15)
+     - After the ECO
+   * - Setup WNS at SS / FF (ps)
+     - +1.8 / +135.8
+     - -44.4 / +135.8
+   * - Hold WNS at SS / FF (ps)
+     - +27.9 / +11.8
+     - +27.0 / +10.0
+   * - Instances added / resized / moved (at most 300 together)
+     - \-
+     - 214 / 295 / 176 (685)
+   * - Cells added / resized by repair on extracted wires
+     - \-
+     - 10 / 333
+   * - Nets routed again, router violations, final rule check
+     - \-
+     - 421, 0, 0
+
+Cause
+-----
+
+The grant lies on paths from the engines' address state through the clash terms and the grant to the macro
+address registers of the window buffers and to the enables of the engines' slot clock gates. On the margin layout
+these endpoints have 37 to 65 ps of setup slack at SS (``g_engine[3].u_engine.g_slot[1].u_slot_gate.u_icg`` +36.5,
+``u_winbuf.g_l0[4].addr_q[3]`` +38.8, ``u_winbuf.g_l1[7].addr_q[1]`` +65.3). The rotated grant needs the priority
+chain of each lead and a select by the lead register behind the clash terms, where the base has one chain:
+
+::
+
+    remap18194/Y (AND5x2)            555.6   start: last clash term
+    eco_b0_inv_090737/Y (INVx1)      582.9
+    eco_b0_157998/Y (AND2x4)         609.8   chain of lead 2
+    eco_b0_158002/Y (OA21x2)         633.5
+    eco_b0_158558/Y (OAI21x1)        670.8   select by lead
+    eco_b0_inv_091336/Y (INVx3)      683.2
+    eco_b0_drive_p_091336/Y (BUFx6f) 705.9   driver of the moved loads
+    ...u_slot_gate.u_icg/ENA          787.5   required 740.3
+
+That adds about 150 ps to the path, against the 37 ps there are. Repair on extracted wires then resized cells
+all along the paths and recovered about 100 ps, which is where most of the 685 changes come from.
+
+Trials
+------
+
+Every trial started from run 15's layout. The netlist check is ABC's combinational check against the patched
+synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cones (ps)
+     - Covers
+     - Buffered moves
+     - Setup WNS at SS (ps)
+     - Changed instances
+     - Netlist check
+   * - 520
+     - yes
+     - no
+     - -115.2
+     - 345
+     - not run
+   * - 430
+     - yes
+     - no
+     - -139.7
+     - 270
+     - differs (42 points, lead 2)
+   * - 380
+     - yes
+     - no
+     - -67.9
+     - 434
+     - differs (40 points)
+   * - 380
+     - no
+     - no
+     - -69.4
+     - 546
+     - equivalent
+   * - 450
+     - no
+     - no
+     - -90.4
+     - 585
+     - not run
+   * - 430
+     - yes
+     - yes
+     - -47.0
+     - 548
+     - not run
+   * - 380
+     - no
+     - yes
+     - -44.4
+     - 685
+     - equivalent (this run)
+
+A repair that may also clone gates gave the same result as the third row. The covers of the clash terms read more
+than 22 leaves, so their truth tables were not checked, and the netlist check found two of them wrong. B0 now
+builds no covers, so it costs more cells but is right.
+
+Equivalence and own checks
+--------------------------
+
+``make eco-checks-b0`` ran every own check on this layout against the patched RTL, and all passed:
+
+* The equivalence checker proved the patched synthesis equal to the patched RTL (EQUIVALENT, exit 0), and ABC's
+  combinational check proved the layout netlist equal to that synthesis (``Networks are equivalent``, 23,628
+  points, 18,008 of them registers, every clock source the same).
+* The four-state X check passed (16 core and 2 AHB samples known), the SLVT share is 17.0 %, and the keep-out is
+  clear.
+* The scan shift passed through all 16 chains. Both lead flops went into chain 2, which now holds 1,199 flops
+  and still inverts.
+* Port spread passed at SS and FF (worst ``clk`` port register 20.4 ps late at SS and 24.0 ps at FF, limit 30.0
+  ps).
+
+Sign-off
+--------
+
+``signoff run signoff/wpe_b0.toml --record`` on this layout (53 minutes) gave::
+
+    FAIL  slack        35 of 36 items passed, 777 s
+            fail setup/func/SS: -0.041762 ns (at least 0), g_engine[3].u_engine.u_address.state_q[42]$_DFFE_PP_/QN
+            to g_engine[0].u_engine.g_slot[0].u_slot_gate.u_icg/ENA; 241 of 40347 endpoints miss, by 4.45 ns in all
+    PASS  frozen       9 of 9 items passed, 849 s
+    FAIL  goals        4 of 5 items passed, 0 s
+            fail eco_changes: 685 (at most 300)
+    PASS  faults       1 of 1 items passed, 276 s
+    SIGNOFF FAIL wpe_b0 (not signed off): 28 passed; failed: slack, goals; not applicable: antenna, rebuilt, levels, record
+
+Every other check passed, the sign-off's own equivalence with the patched synthesis and the bench among them
+(4.000 pairs per 32 cycles, latency 48). Setup is +97.1 ps at TT and +139.8 at FF, hold +26.9 / +15.4 / +10.0 ps
+at SS / TT / FF, IR drop 1.52 % and 1.56 %, power 284.8 mW. The mutants check caught 27 of 30 and 17 of 20 in
+control logic, within its limits. B0's row in ``runs/signoff.csv`` comes from this run.
+
+What would close it
+-------------------
+
+The rotation has to reach the grant's critical inputs through no more than one gate of the base. Two ways were
+not tried. The chain of each lead can be built from the clash terms with the lead's order decoded from the
+register a cycle early, so that the select merges into the chain's last gate. Or the paths behind the grant can
+be given back slack by a full re-implementation of B0, which is no longer an ECO.
