@@ -140,7 +140,7 @@ Sign-off
 --------
 
 ``signoff run signoff/wpe_margin.toml --record`` on this layout (51 minutes) gave the lines below. The layout
-was made with the scripts of commit 84b965f and made again with those of commit 0c9860d, which gave the same DEF
+was made with the scripts of commit 84b965f and made again with those of commits 0c9860d and 44df402, which gave the same DEF
 and netlist byte for byte.
 
 ::

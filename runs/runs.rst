@@ -162,3 +162,36 @@ taps and macros. Overflow is from a trial global route where one was made. A das
      - 96,863
      - 15,311 (cells alone, sign-off)
      - ``13_signoff.rst``
+   * - 14
+     - 9300c19 (ECO stage, trial on a copy of run 09's layout)
+     - margin ECO, routed
+     - +5.3
+     - 0
+     - +11.7 at FF, +25.5 at SS
+     - \-
+     - 0
+     - 217 changed
+     - \-
+     - ``14_eco_trial.rst``
+   * - 15
+     - 84b965f (margin ECO on the base layout; made again byte for byte at 44df402)
+     - margin ECO, routed, and a whole sign-off run
+     - +1.8 (sign-off +6.4)
+     - 0
+     - +11.8 at FF, +27.9 at SS
+     - 2 added
+     - 0
+     - 96,961 (244 changed)
+     - \-
+     - ``15_eco_margin.rst``
+   * - 16
+     - 44df402 (B0 ECO on run 15's layout)
+     - B0 ECO, routed, and a whole sign-off run
+     - -44.4 (sign-off -41.8)
+     - -6,286.4
+     - +10.0 at FF, +27.0 at SS
+     - 4 added
+     - 0
+     - 97,122 (685 changed)
+     - \-
+     - ``16_eco_b0.rst``
