@@ -219,10 +219,10 @@ hold ``scan_in`` static. Every ``scan_out`` bit passes an AND gate with ``scan_m
 A0 and B0
 =========
 
-Both ECOs are made on the layout of run 12 within 300 changed instances each, with macros, pins, power grid and
-clock tree frozen. The margin revision adds the cost margin to the base, and B0 adds the rotating priority on top,
-as the *WPE block specification*, ECOs, describes. The revisions therefore have the same pins, outline, clocks,
-budgets and resets.
+Both ECOs are made on the routed database of the base (the layout of runs 11 to 13, byte for byte the same), with
+macros, pins, outline, power grid and clock tree frozen. The margin revision adds the cost margin to the base, and
+B0 adds the rotating priority on top, as the *WPE block specification*, ECOs, describes. The revisions therefore
+have the same pins, outline, clocks, budgets and resets.
 
 * **Register map.** From the margin revision on, ``DENOM[15:8]`` is the field ``MARGIN``, read and write with
   reset 0, in units of 16 cost steps (*WPE interface specification*, Cost margin). In A0 these bits read 0 and
@@ -235,21 +235,27 @@ budgets and resets.
   core reset takes engine ``n mod 4`` first. Two engines reading one macro at different addresses are then
   served in the rotated order. The best pair and its cost do not change, because ties go to the candidate
   accepted first, but result timing and, within its range, ``completed`` can differ.
+* **Scan.** The margin ECO adds eight flops (``u_regs.margin_q``) and B0 two more (``u_xbar.u_grant.lead_q``),
+  each linked into an existing ``clk`` chain. A chain that gains an odd number of flops turns its polarity. In
+  B0 (run 16's netlist) chains 2 and 9 hold 1,199 flops and invert, 7 and 8 hold 1,198 and 11 holds 1,200, all
+  three upright, and chain 10 holds 1,197 and inverts. The other chains are as in A0. ``make eco-checks``
+  traces and shifts every chain of each ECO layout.
 
-B0's views are built by the ECO stage. ``make eco-layout`` builds the margin layout from run 12 and B0's layout from
-that, and ``make views BUILD=build/eco/b0/flow`` then writes them into ``build/eco/b0/flow/views``. Their figures
-are in the records of the ECO runs. The abstract should match A0's, since pins and outline stay, and each mode's SDC
-keeps A0's budgets with its reference pins resolved again on B0's layout. The GDS, the netlist, the SPEF and the
-four timing models differ.
+``make views`` writes A0's views into ``build/flow/views`` and B0's into ``build/eco/b0/flow/views``, from B0's
+ECO layout. The abstract matches A0's, since pins and outline stay, and each mode's SDC keeps A0's budgets with
+its reference pins resolved again on B0's layout. The GDS, the netlist, the SPEF and the four timing models
+differ. The margin revision is signed off by its own configuration (run 15). B0's layout misses setup at SS by
+41.8 ps and its sign-off fails (run 16), so its views are for trial integration only and must not be used for
+sign-off at the top.
 
 Open items
 ==========
 
-* The base revision is not signed off yet. Run 12 passed every design check of the sign-off command and read
-  SIGNOFF FAIL only on one of the project's own fault entries, whose expected message was wrong. The entry was
-  corrected after the run and passed in a later run of the fault checks alone, but a whole ``make signoff`` of
-  the corrected commit has not completed yet, and no failure is listed as pending. The ECO revisions are not
-  signed off yet either.
+* B0 is not signed off. Its rotating grant lies on paths from the engines' request state through the clash terms
+  and the grant to the macro address registers and the engines' slot clock-gate enables, which have 37 to 65 ps
+  of setup slack at SS in the base. The ECO's grant logic adds 100 to 180 ps there, and no ECO within 300 changed
+  instances has met setup at SS so far (run 16).
+* Release 1.0 is not made: ``make signoff`` with both ECOs has not run from a clean checkout.
 * The block does not check the region rule. A picture size that breaks it gives wrong weights without
   ``solve_error``, so software must program ``REGION`` by the rule (*Design review*, C3b).
 * The four-state check after reset relies on the AHB-Lite master driving ``IDLE`` in reset.
