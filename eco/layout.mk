@@ -20,10 +20,10 @@ ECO_CHECKS := equiv-eco xcheck-netlist slvt-share keepout scan-shift port-spread
 # SDC (ECO_CLOCK_PERIOD) being replaced by each revision's cone period. Synthesis times with ideal clocks and
 # wires: the margin ECO's threshold adders, copied from the flow's own synthesis, missed setup by 365 ps once
 # routed. At 572.4 ps (85 %) they became ripple adders that missed by 24 to 54 ps on the base layout, at
-# 470 ps they met with 267 changed instances, and at 520 ps with 241 (run 15). B0's grant sits on paths with
-# 37 ps to spare, and missed by least from cones at 380 ps (run 16). B0 builds no covers of start terms,
-# since a cover of its grant was wrong where the pattern checks could not see. The flow's own synthesis stays
-# the netlist that the equivalence check compares with.
+# 470 ps they met with 258 to 267 changed instances, and at 520 ps with 233 to 244 (run 15). B0's grant sits
+# on paths with 37 ps to spare, and missed by least from cones at 380 ps (run 16). B0 builds no covers of
+# start terms, since a cover of its grant was wrong where the pattern checks could not see. The flow's own
+# synthesis stays the netlist that the equivalence check compares with.
 ECO_CLOCK_PERIOD := 673.4
 eco_cone_period_margin := 520
 eco_cone_period_b0 := 380
