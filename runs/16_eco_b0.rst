@@ -17,8 +17,10 @@ Cones
 The cones come from a synthesis of the patched RTL at 380 ps, without covers of start terms. With the lead
 register held at 0 the script found the start nets of the four grant signals (22 nets in both polarities, with
 their repair copies) and moved their loads to the new grant nets, each polarity through one ``BUFx12f``. That
-leaves the logic behind the grant as it stands: besides the 2 new lead flops only 4 histogram bits were copied
-again, as in run 15. Without the moves the cones of 490 registers would have needed 2,153 new cells.
+leaves the logic behind the grant as it stands: besides the 2 new lead flops only one histogram bit
+(``u_stats.u_hist.added_count[110]``) was copied again, a rare net that the patterns could not tell apart, as in
+run 15. The edit list has 202 new gates. Without the moves the cones of 490 registers would have needed 2,153 new
+cells.
 
 Figures
 -------
