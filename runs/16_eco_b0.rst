@@ -168,10 +168,112 @@ Every other check passed, the sign-off's own equivalence with the patched synthe
 at SS / TT / FF, IR drop 1.52 % and 1.56 %, power 284.8 mW. The mutants check caught 27 of 30 and 17 of 20 in
 control logic, within its limits. B0's row in ``runs/signoff.csv`` comes from this run.
 
+Later trials
+------------
+
+After this run more trials were made on run 15's layout, each a copy of the repository with trial edits of the
+rotation patch, the cone script or the ECO stage, routed and repaired by ``make eco-layout-b0``. None of these edits
+was kept, since none closed the ECO. The figures are the flow's own reports on extracted wires after repair.
+
+* *One-hot lead:* three lead flops, engine 0 leading when none is set (so that the flops at rest keep the base
+  order), selecting each engine's grant in an AND-OR.
+* *First nets only:* a grant's loads move from the start nets that its logic drives, and the repair inverters behind
+  them keep their loads; the moved loads read the new net directly, through no buffer.
+* *Earliest nets:* of equal start nets the one with the earliest arrival on the start layout is reused, in place
+  of the shallowest.
+* *Kept terms:* the clash and blocking terms, or also the chain of each lead, are kept as nets of the patched
+  synthesis, so that the script can reuse the base's nets for them.
+* *Flat grant:* with the one-hot lead, each engine's grant is written out as a sum of eight products, each of an
+  early factor (the lead and the other engines' free requests) and one to three clash terms, with the factors,
+  the products and the grants kept as nets. A script that compared all 4,096 combinations of the lead, the free
+  requests and the six clash terms found it equal to the chain (and 8 differences with one factor left short), and
+  the bench passed on it (16 of 16 items). With
+  the factors kept, many nets equal a base grant at rest, so the script needed 16 partners for each base signal in
+  place of 6 to pair the grants.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lead
+     - Trial edits
+     - New gates
+     - Setup WNS at SS (ps)
+     - Added / resized / moved
+   * - 2 flops
+     - first nets only
+     - 193
+     - -45.3
+     - 200 / 430 / 188
+   * - one-hot
+     - first nets only
+     - 261
+     - -39.5
+     - 272 / 493 / 298
+   * - one-hot
+     - first nets only, earliest nets
+     - 261
+     - -36.6
+     - 277 / 502 / 374
+   * - 2 flops
+     - earliest nets
+     - 204
+     - -51.8
+     - 212 / 262 / 142
+   * - one-hot
+     - first nets only, earliest nets, kept clash terms
+     - 187
+     - -73.4
+     - 192 / 136 / 78
+   * - 2 flops
+     - first nets only, earliest nets, kept clash terms and chains
+     - 97
+     - -46.3
+     - 108 / 231 / 157
+   * - 2 flops
+     - cones at 300 ps
+     - 202
+     - -50.5
+     - 213 / 216 / 157
+   * - 2 flops
+     - cones at 250 ps
+     - 366
+     - -56.1
+     - 380 / 280 / 266
+   * - one-hot
+     - flat grant
+     - 357
+     - -79.6
+     - 380 / 259 / 266
+   * - one-hot
+     - flat grant, kept clash terms
+     - 309
+     - -85.8
+     - 324 / 218 / 150
+   * - one-hot
+     - flat grant, kept free requests
+     - 231
+     - -59.3
+     - 244 / 301 / 248
+
+Keeping the chains lets the script reuse the base grant for lead 0 and halves the new gates, but no trial came
+within 36 ps of setup or within 300 changed instances. A setup repair of the new cells alone before routing was
+also tried and stopped: it resized 790 start cells that were marked to be left alone, and buffered 990 nets.
+
+The worst paths of these trials show the cause. In the last kept-chain trial the last clash term comes from a
+start net at 564 ps at SS (``_141166_``, an AND4 of the base), and the rotated grant follows it through an
+inverter and four AND-OR gates to 670 ps, where the loads that move need it by about 640 ps. The base grant of
+engine 3 takes two gates from its clash terms, which it never forms as nets of their own. At 300 and 250 ps the
+cone synthesis misses its clock everywhere (by 333 and 370 ps in its own estimate) and aims at what is in reach,
+so a shorter cone period does not make the grant faster.
+The flat grant did not give the two or three levels it was written for: the synthesis built its sum as a NAND3
+behind each product, then an OR2, a NAND2 and an OR4, and the base's clash term that it reused drove twelve loads
+(``remap20230``, 555 ps), so the grant came at 703 ps.
+
 What would close it
 -------------------
 
-The rotation has to reach the grant's critical inputs through no more than one gate of the base. Two ways were
-not tried. The chain of each lead can be built from the clash terms with the lead's order decoded from the
-register a cycle early, so that the select merges into the chain's last gate. Or the paths behind the grant can
-be given back slack by a full re-implementation of B0, which is no longer an ECO.
+The rotation has to reach the grant's critical inputs through no more than one gate of the base. Neither the
+one-hot lead nor the flat grant got there through the synthesis of the patched RTL, which builds four or five
+levels after the clash terms. Two ways were not tried: new grant logic mapped by hand into inverting gates and
+placed beside the clash terms, which the equivalence check would then have to prove against the patched RTL, or
+a full re-implementation of B0, which is no longer an ECO.
