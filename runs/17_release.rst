@@ -1,5 +1,5 @@
 Run 17: release 1.0, make signoff from a clean checkout with both ECOs
-=====================================================================
+======================================================================
 
 Run 17 is ``make signoff`` as one call on a clean clone of commit e1e78c0, with an empty build folder and an
 empty HOME. It builds the base layout, signs it off, runs the own checks on it, makes the margin revision and B0
