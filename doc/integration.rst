@@ -256,8 +256,9 @@ Open items
   rotating grant lies on paths from the engines' request state through the clash terms and the grant to the
   macro address registers and the engines' slot clock-gate enables, which have 37 to 65 ps of setup slack at SS in
   the base. The ECO's grant logic adds 100 to 180 ps there, and no ECO within 300 changed instances has met setup
-  at SS so far (runs 16 and 17: -41.8 ps at 241 endpoints, 685 changed instances). B0's timing models therefore
-  hold paths that miss setup at SS, and its SS model is not fit for closing a top at the core clock.
+  at SS so far (runs 16 and 17: -41.8 ps at 241 endpoints, 685 changed instances; run 16's later trials, the
+  hand-mapped grants among them, -36.6 ps at best). B0's timing models therefore hold paths that miss setup at
+  SS, and its SS model is not fit for closing a top at the core clock.
 * The block does not check the region rule. A picture size that breaks it gives wrong weights without
   ``solve_error``, so software must program ``REGION`` by the rule (*Design review*, C3b).
 * The four-state check after reset relies on the AHB-Lite master driving ``IDLE`` in reset.

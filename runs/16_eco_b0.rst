@@ -269,11 +269,89 @@ The flat grant did not give the two or three levels it was written for: the synt
 behind each product, then an OR2, a NAND2 and an OR4, and the base's clash term that it reused drove twelve loads
 (``remap20230``, 555 ps), so the grant came at 703 ps.
 
+Hand-mapped grant
+-----------------
+
+A third set of trials, again on run 15's layout, gave the grant its depth by hand. The rotation patch wrote the
+grant as a few levels of inverting gates over kept nets (the free requests, the clash terms, the lead and the
+terms between them), and a netlist step between the cone synthesis and the cone script drove each kept net of the
+grant with one cell: the NAND, NOR, AND or OR of the nearest kept nets, with an inverter for an input taken
+inverted, the synthesised gates behind it removed. ABC's combinational check found the rewritten cone netlist
+equal to the cone synthesis (23,645 points). Each patch passed the bench (16 of 16 items) and matched the chain on
+all 4,096 combinations of the lead, the free requests and the clash terms. The step and the patches were not
+kept.
+
+* *Factor form:* for engine ``e`` and the engines ``a``, ``b``, ``c`` after it, eight products of a factor (the
+  lead and the free requests) and one to three clash terms, three NANDs of three, and a NOR.
+* *Stop form:* stop terms ("engine x asks and clashes with engine y", one gate behind the free requests and clash
+  terms), seven products of a lead and one to three stop terms, two NAND4 and a NOR2, with the grant's complement
+  as an OR2 beside it.
+* *Strict precedence:* not the rule of the specification. An engine waits for every engine ahead of it that asks
+  for the macro at another address, granted or not; each engine's grant is an AND4 of its free request and three
+  NAND3 of a lead, a free request and a clash term. Where an engine is refused, A0's chain lets an engine behind
+  it through, and this rule does not, so it gives fewer grants than A0 in such cases. It was run to find where
+  the time goes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grant
+     - Mapping
+     - New gates
+     - Setup WNS at SS (ps)
+     - Added / resized / moved
+   * - factor form
+     - synthesis of the kept nets
+     - 347
+     - -76.9
+     - 362 / 247 / 329
+   * - factor form
+     - one cell a net
+     - 168
+     - -62.8
+     - 184 / 306 / 241
+   * - stop form
+     - one cell a net (drive 1)
+     - 124
+     - -45.7
+     - 136 / 391 / 299
+   * - stop form
+     - one cell a net (drive 2)
+     - 124
+     - -42.1
+     - 139 / 393 / 328
+   * - strict precedence
+     - one cell a net
+     - 93
+     - +0.5
+     - 103 / 168 / 124
+
+What the trials show:
+
+* The base holds the clash terms and the free requests only in parts, merged into its chain, so the script builds
+  each again from those parts. In the strict-precedence trial that took five gates (461 to 589 ps at SS) before
+  the grant's two; in the stop-form trial a clash term came from a base net at 539 ps through an inverter (the
+  script's ``INVx1`` of LVT, 28 ps) and then four inverting gates of 20 to 32 ps each, their inputs' slews at 40
+  to 70 ps, to 670 ps at the grant and 701 ps behind the buffers of the moved loads.
+* The loads take a rotated grant that comes as early as the base's grant of engine 3. A timing check on run
+  15's layout with placement estimates moved the loads of the 22 start nets, one ``BUFx12f`` for each grant and
+  polarity, to a signal that arrives as the base's grant of engine 3 does (11 ps later on those estimates): setup
+  WNS went from -42.7 ps (the unchanged layout on the same estimates) to -45.0 ps, and the failing endpoints from
+  44 to 62. With the signal 15 ps later still, the WNS was -59.9 ps at 91 endpoints. The obstacle is the grant's
+  own depth, not the loads.
+* Before the repair on extracted wires the strict-precedence trial missed setup by 109 ps at 391 endpoints; the
+  repair on extracted wires resized 193 cells. Even with a grant two gates deep, the changes came to 395.
+* The moved instances are legalisation shifts beside resized cells: in the strict-precedence trial the median
+  shift is one site and the largest 0.86 um, and none of the 124 could go back to its place, as each place is
+  taken.
+
 What would close it
 -------------------
 
-The rotation has to reach the grant's critical inputs through no more than one gate of the base. Neither the
-one-hot lead nor the flat grant got there through the synthesis of the patched RTL, which builds four or five
-levels after the clash terms. Two ways were not tried: new grant logic mapped by hand into inverting gates and
-placed beside the clash terms, which the equivalence check would then have to prove against the patched RTL, or
-a full re-implementation of B0, which is no longer an ECO.
+The rotated grant in the specified rule needs its clash terms and free requests as nets of their own and four
+inverting gates behind them. At the slew and drive of the trials' cells that is about 130 ps after the base's
+parts of the clash terms, where the loads need the grant within about 75 ps, and the repair that makes up the rest
+changes 730 to 940 instances. No trial of the specified rule came within 36 ps of setup or within 300 changed
+instances. The rule of strict precedence meets setup but still changes 395 instances, and it gives fewer grants
+than A0. What is left is a decision on the requirements: a larger ECO budget for the rotation, a B0 made again by
+the whole flow from the patched RTL (no longer an ECO), or a different grant rule for B0.
