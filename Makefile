@@ -11,6 +11,9 @@ export RESULTS_DIR := $(BUILD)
 export REPORTS_DIR := $(BUILD)/reports
 export SYNTH_NETLIST := $(BUILD)/synth/$(DESIGN_NAME).v
 export FLOORPLAN_PLAN := $(BUILD)/floorplan
+# A DEF whose pins the floorplan copies in place of its pin plan (none: the plan)
+PIN_PLACES_DEF ?=
+export PIN_PLACES_DEF
 OPENROAD := openroad -threads $(NUM_CORES)
 
 .PHONY: flow synth count floorplan scan place cts grt route final gds images check-floorplan FORCE
@@ -72,7 +75,7 @@ floorplan: $(BUILD)/2_floorplan.odb
 
 $(BUILD)/floorplan.sum: $(SYNTH_NETLIST) FORCE
 	$(call content_sum,$(SYNTH_NETLIST) $(SDC_FILE) flow/floorplan.py flow/floorplan.tcl flow/pdn.tcl \
-	  flow/setup.tcl flow/parasitics.tcl $(hooks),\
+	  flow/setup.tcl flow/parasitics.tcl $(hooks) $(PIN_PLACES_DEF),\
 	  $(CORE_UTILIZATION) $(OUTLINE_ASPECT_RATIO) $(CORE_MARGIN) $(MACRO_ROWS_HALO_X) $(MACRO_ROWS_HALO_Y) \
 	  $(TAPCELL_DISTANCE) $(KEEPOUT_SIZE) $(IO_PLACER_H) $(IO_PLACER_V) "$(CORE_CELL_AREA)" $(NUM_CORES) \
 	  $(layout_settings))

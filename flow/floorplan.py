@@ -226,18 +226,55 @@ fixed = {
     "hresetn": ("top", centre + 10),
 }
 placed = set(fixed)
-with open(os.path.join(out_dir, "pins.tcl"), "w") as tcl:
-    for port, (edge, x) in fixed.items():
-        y = 0 if edge == "bottom" else die_height
-        tcl.write(f"place_pin -pin_name {port} -layer {env['IO_PLACER_V']} -location {{{snap(x, 0.048)} {y}}} "
-                  f"-force_to_die_boundary\n")
-    for prefix, region in regions.items():
-        members = group(prefix)
-        placed.update(members)
-        tcl.write(f"set_io_pin_constraint -region {region} -group -order -pin_names {{{' '.join(members)}}}\n")
-    tcl.write(f"place_pins -hor_layers {env['IO_PLACER_H']} -ver_layers {env['IO_PLACER_V']} "
-              f"-exclude top:{die_width - pin_clearance:.2f}-{die_width:.2f} "
-              f"-exclude right:{die_height - pin_clearance:.2f}-{die_height:.2f}\n")
+
+
+def pins_of_def(path):
+    """Layer, centre, size in um and status (placed or fixed) of each signal port's pin in a DEF."""
+    with open(path) as handle:
+        text = handle.read()
+    unit = float(re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M)[1])
+    start = text.index("\nPINS ")
+    section = text[start:text.index("END PINS", start)]
+    found = {}
+    for entry in re.finditer(r"^\s*-\s+(\S+)(.*?);", section, re.M | re.S):
+        # Supply pins are the grid's, which the floorplan builds again
+        if re.search(r"\+ USE (POWER|GROUND)\b", entry[2]):
+            continue
+        shape = re.search(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", entry[2])
+        place = re.search(r"\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) N\b", entry[2])
+        if not shape or not place:
+            fail(f"{path}: pin {entry[1]} has no single shape placed north")
+        x1, y1, x2, y2 = (int(value) for value in shape.groups()[1:])
+        centre = ((int(place[2]) + (x1 + x2) / 2) / unit, (int(place[3]) + (y1 + y2) / 2) / unit)
+        found[entry[1].replace("\\", "")] = (shape[1], centre, ((x2 - x1) / unit, (y2 - y1) / unit),
+                                               place[1] == "PLACED")
+    return found
+
+
+# A layout of the same ports that must keep another's pins (B0 made by the whole flow keeps A0's) takes each
+# pin's layer, centre and size from that layout's DEF, in place of the plan.
+if env.get("PIN_PLACES_DEF"):
+    copied = pins_of_def(env["PIN_PLACES_DEF"])
+    if set(copied) != ports:
+        fail(f"{env['PIN_PLACES_DEF']} has other ports: {sorted(set(copied) ^ ports)}")
+    with open(os.path.join(out_dir, "pins.tcl"), "w") as tcl:
+        for port, (layer, (x, y), (pin_width, pin_height), movable) in sorted(copied.items()):
+            tcl.write(f"place_pin -pin_name {{{port}}} -layer {layer} -location {{{x:.3f} {y:.3f}}} "
+                      f"-pin_size {{{pin_width:.3f} {pin_height:.3f}}}{' -placed_status' if movable else ''}\n")
+    placed = set(copied)
+else:
+    with open(os.path.join(out_dir, "pins.tcl"), "w") as tcl:
+        for port, (edge, x) in fixed.items():
+            y = 0 if edge == "bottom" else die_height
+            tcl.write(f"place_pin -pin_name {port} -layer {env['IO_PLACER_V']} -location {{{snap(x, 0.048)} {y}}} "
+                      f"-force_to_die_boundary\n")
+        for prefix, region in regions.items():
+            members = group(prefix)
+            placed.update(members)
+            tcl.write(f"set_io_pin_constraint -region {region} -group -order -pin_names {{{' '.join(members)}}}\n")
+        tcl.write(f"place_pins -hor_layers {env['IO_PLACER_H']} -ver_layers {env['IO_PLACER_V']} "
+                  f"-exclude top:{die_width - pin_clearance:.2f}-{die_width:.2f} "
+                  f"-exclude right:{die_height - pin_clearance:.2f}-{die_height:.2f}\n")
 if ports - placed:
     fail(f"ports without a place in the plan: {sorted(ports - placed)}")
 
