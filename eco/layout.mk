@@ -131,4 +131,22 @@ $(foreach revision,$(ECO_REVISIONS),$(eval $(call eco_revision,$(revision))))
 # make views hands off B0 beside the base
 views: eco-views-b0
 
+# B0 made by the whole flow
+# As an ECO on the margin layout B0 misses setup at SS and the 300-instance limit (runs/16_eco_b0.rst). For a
+# decision on those limits, the whole flow also lays out B0's patched RTL from synthesis on A0's floorplan, macros
+# and supply grid, with A0's pins copied from its layout, in a folder of its own, with the same own checks as the
+# ECO layouts;
+# signoff/wpe_b0_flow.toml judges it. It is no revision of the hand-off, and make signoff leaves it out.
+B0_FLOW := build/b0flow
+
+.PHONY: b0-flow b0-flow-checks
+
+b0-flow: eco-sources $(BASE_FLOW)/6_final.def
+	@$(MAKE) --no-print-directory gds images BUILD=$(B0_FLOW) RTL_LIST=$(ECO_ROOT)/b0/rtl/files.f \
+	  PIN_PLACES_DEF=$(BASE_FLOW)/6_final.def
+
+b0-flow-checks:
+	$(MAKE) --no-print-directory -k $(ECO_CHECKS) BUILD=$(B0_FLOW) RTL_LIST=$(ECO_ROOT)/b0/rtl/files.f \
+	  CHECKS=$(B0_FLOW)/checks
+
 endif
