@@ -258,7 +258,10 @@ Open items
   the base. The ECO's grant logic adds 100 to 180 ps there, and no ECO within 300 changed instances has met setup
   at SS so far (runs 16 and 17: -41.8 ps at 241 endpoints, 685 changed instances; run 16's later trials, the
   hand-mapped grants among them, -36.6 ps at best). B0's timing models therefore hold paths that miss setup at
-  SS, and its SS model is not fit for closing a top at the core clock.
+  SS, and its SS model is not fit for closing a top at the core clock. The same patched RTL laid out by the whole
+  flow on A0's floorplan and pins (run 18, ``make b0-flow``) passes sign-off under ``signoff/wpe_b0_flow.toml``,
+  setup +4.2 ps at SS; that layout is not an ECO, no views of it are written, and it is not part of release 1.0.
+  Which of the two B0 layouts is handed off waits on a decision about B0's ECO limits.
 * The block does not check the region rule. A picture size that breaks it gives wrong weights without
   ``solve_error``, so software must program ``REGION`` by the rule (*Design review*, C3b).
 * The four-state check after reset relies on the AHB-Lite master driving ``IDLE`` in reset.

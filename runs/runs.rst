@@ -206,3 +206,14 @@ taps and macros. Overflow is from a trial global route where one was made. A das
      - 96,863 / 96,961 / 97,122
      - 15,311 / 15,324 (A0 / margin, sign-off)
      - ``17_release.rst``
+   * - 18
+     - 9276749 (B0's patched RTL by the whole flow on A0's floorplan and pins; not an ECO)
+     - B0 by the whole flow, routed, a whole sign-off run
+     - +2.1 (sign-off +4.2)
+     - 0
+     - +11.2 at FF, +27.9 at SS (sign-off +11.1, +27.8)
+     - 0
+     - 0
+     - 98,402
+     - 15,717 (cells alone, sign-off)
+     - ``18_b0_flow.rst``

@@ -34,6 +34,23 @@ wpe_b0,synth_cells,77378
 wpe_b0,throughput_per_engine,1
 wpe_b0,timed_endpoints,80914
 wpe_b0,wire_length_um,1.27933e+06
+wpe_b0_flow,bench_engines,4
+wpe_b0_flow,bench_latency_cycles,48
+wpe_b0_flow,bench_pairs_per_32_cycles,4
+wpe_b0_flow,cell_area_um2,15716.6
+wpe_b0_flow,core_area_um2,101337
+wpe_b0_flow,die_area_um2,104164
+wpe_b0_flow,excepted_endpoints,336
+wpe_b0_flow,exceptions,18
+wpe_b0_flow,hold_slack_ns,0.011079
+wpe_b0_flow,max_delays_ns,0.6734
+wpe_b0_flow,period_ns,0.6734
+wpe_b0_flow,power_mw,285.968
+wpe_b0_flow,setup_slack_ns,0.004208
+wpe_b0_flow,synth_cells,77378
+wpe_b0_flow,throughput_per_engine,1
+wpe_b0_flow,timed_endpoints,80914
+wpe_b0_flow,wire_length_um,1.26806e+06
 wpe_margin,bench_engines,4
 wpe_margin,bench_latency_cycles,48
 wpe_margin,bench_pairs_per_32_cycles,4
