@@ -260,7 +260,8 @@ Open items
   hand-mapped grants among them, -36.6 ps at best). B0's timing models therefore hold paths that miss setup at
   SS, and its SS model is not fit for closing a top at the core clock. The same patched RTL laid out by the whole
   flow on A0's floorplan and pins (run 18, ``make b0-flow``) passes sign-off under ``signoff/wpe_b0_flow.toml``,
-  setup +4.2 ps at SS; that layout is not an ECO, no views of it are written, and it is not part of release 1.0.
+  setup +4.2 ps at SS; that layout is not an ECO and not part of release 1.0. ``make b0-flow-views`` writes its
+  views, and its abstract LEF is byte for byte A0's.
   Which of the two B0 layouts is handed off waits on a decision about B0's ECO limits.
 * The block does not check the region rule. A picture size that breaks it gives wrong weights without
   ``solve_error``, so software must program ``REGION`` by the rule (*Design review*, C3b).

@@ -129,7 +129,9 @@ endef
 $(foreach revision,$(ECO_REVISIONS),$(eval $(call eco_revision,$(revision))))
 
 # make views hands off B0 beside the base
+ifeq ($(BUILD),$(BASE_FLOW))
 views: eco-views-b0
+endif
 
 # B0 made by the whole flow
 # As an ECO on the margin layout B0 misses setup at SS and the 300-instance limit (runs/16_eco_b0.rst). For a
@@ -139,7 +141,7 @@ views: eco-views-b0
 # signoff/wpe_b0_flow.toml judges it. It is no revision of the hand-off, and make signoff leaves it out.
 B0_FLOW := build/b0flow
 
-.PHONY: b0-flow b0-flow-checks
+.PHONY: b0-flow b0-flow-checks b0-flow-views
 
 b0-flow: eco-sources $(BASE_FLOW)/6_final.def
 	@$(MAKE) --no-print-directory gds images BUILD=$(B0_FLOW) RTL_LIST=$(ECO_ROOT)/b0/rtl/files.f \
@@ -148,5 +150,10 @@ b0-flow: eco-sources $(BASE_FLOW)/6_final.def
 b0-flow-checks:
 	$(MAKE) --no-print-directory -k $(ECO_CHECKS) BUILD=$(B0_FLOW) RTL_LIST=$(ECO_ROOT)/b0/rtl/files.f \
 	  CHECKS=$(B0_FLOW)/checks
+
+# Its views, as make views writes them, from the layout as it stands
+b0-flow-views:
+	$(MAKE) --no-print-directory views BUILD=$(B0_FLOW) RTL_LIST=$(ECO_ROOT)/b0/rtl/files.f \
+	  -o $(B0_FLOW)/6_final.odb -o $(B0_FLOW)/6_final.gds
 
 endif

@@ -105,5 +105,12 @@ The rotating grant with the fixed chain's rule meets the mission clock with 4.2 
 builds it, where every ECO on the margin layout missed by 36 ps or more. The difference is that synthesis and
 placement here build the clash terms, the free requests and the grant together, and size and place the grant's
 loads for it. B0 as specified, an ECO of at most 300 instances on the frozen margin layout, stays not signed off.
-If B0 may be a layout of its own on A0's floorplan and pins, this one is signed off; it would then need its
-hand-off views (``make views`` with ``BUILD=build/b0flow``, not run here) and its place in the release.
+If B0 may be a layout of its own on A0's floorplan and pins, this one is signed off, and it would then take B0's
+place in a release.
+
+Views
+-----
+
+``make b0-flow-views`` (the same rules as ``make views``, 88 s) wrote its GDS, abstract LEF, netlist, SPEF, SDC of
+each mode and Liberty models of both modes at SS and FF into ``build/b0flow/views``. The abstract LEF is byte for
+byte A0's. Nothing built is committed.
