@@ -354,4 +354,5 @@ parts of the clash terms, where the loads need the grant within about 75 ps, and
 changes 730 to 940 instances. No trial of the specified rule came within 36 ps of setup or within 300 changed
 instances. The rule of strict precedence meets setup but still changes 395 instances, and it gives fewer grants
 than A0. What is left is a decision on the requirements: a larger ECO budget for the rotation, a B0 made again by
-the whole flow from the patched RTL (no longer an ECO), or a different grant rule for B0.
+the whole flow from the patched RTL (no longer an ECO; run 18 made one on A0's floorplan and pins, and it passes
+sign-off with 4.2 ps of setup slack at SS), or a different grant rule for B0.
