@@ -137,13 +137,13 @@ endif
 # As an ECO on the margin layout B0 misses setup at SS and the 300-instance limit (runs/16_eco_b0.rst). For a
 # decision on those limits, the whole flow also lays out B0's patched RTL from synthesis on A0's floorplan, macros
 # and supply grid, with A0's pins copied from its layout, in a folder of its own, with the same own checks as the
-# ECO layouts;
-# signoff/wpe_b0_flow.toml judges it. It is no revision of the hand-off, and make signoff leaves it out.
+# ECO layouts; signoff/wpe_b0_flow.toml judges it. A0's layout is made first where it is missing or out of date.
+# It is no revision of the hand-off, and make signoff leaves it out.
 B0_FLOW := build/b0flow
 
 .PHONY: b0-flow b0-flow-checks b0-flow-views
 
-b0-flow: eco-sources $(BASE_FLOW)/6_final.def
+b0-flow: eco-sources $(BASE_FLOW)/6_final.odb
 	@$(MAKE) --no-print-directory gds images BUILD=$(B0_FLOW) RTL_LIST=$(ECO_ROOT)/b0/rtl/files.f \
 	  PIN_PLACES_DEF=$(BASE_FLOW)/6_final.def
 
