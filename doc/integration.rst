@@ -9,8 +9,8 @@ CTU macros), routes its signals on M2 to M7 and carries only supply on M8 and M9
 revisions with the same outline and pins. A0 is the base revision, the frozen RTL and its layout, and B0 adds the
 cost-margin and rotating-priority ECOs. Every figure below comes from run 12, the base revision's closed database,
 which one call of ``make signoff`` built and checked from a clean checkout of commit 6b06d75. Its routed layout is
-byte for byte that of run 11. Release 1.0 (commit e1e78c0, run 17) made the layouts of A0, the margin revision and
-B0 again from a clean checkout, byte for byte those of runs 12, 15 and 16.
+byte for byte that of run 11. Releases 1.0 (commit e1e78c0, run 17) and 1.1 (commit cbf70d8, run 19) made the
+layouts of A0, the margin revision and B0 again from a clean checkout, byte for byte those of runs 12, 15 and 16.
 
 Pins
 ====
@@ -252,17 +252,18 @@ sign-off at the top.
 Open items
 ==========
 
-* B0 is not signed off: release 1.0 (commit e1e78c0, run 17) hands it over with SIGNOFF FAIL on ``wpe_b0``. Its
+* B0 is not signed off: release 1.1 (commit cbf70d8, run 19) hands it over with SIGNOFF OPEN on ``wpe_b0``, its
+  setup miss at SS and its count of changed instances standing as open rows in ``signoff/pending``. Its
   rotating grant lies on paths from the engines' request state through the clash terms and the grant to the
   macro address registers and the engines' slot clock-gate enables, which have 37 to 65 ps of setup slack at SS in
   the base. The ECO's grant logic adds 100 to 180 ps there, and no ECO within 300 changed instances has met setup
-  at SS so far (runs 16 and 17: -41.8 ps at 241 endpoints, 685 changed instances; run 16's later trials, the
+  at SS so far (runs 16, 17 and 19: -41.8 ps at 241 endpoints, 685 changed instances; run 16's later trials, the
   hand-mapped grants among them, -36.6 ps at best). B0's timing models therefore hold paths that miss setup at
   SS, and its SS model is not fit for closing a top at the core clock. The same patched RTL laid out by the whole
   flow on A0's floorplan and pins (run 18, ``make b0-flow``) passes sign-off under ``signoff/wpe_b0_flow.toml``,
-  setup +4.2 ps at SS; that layout is not an ECO and not part of release 1.0. ``make b0-flow-views`` writes its
-  views, and its abstract LEF is byte for byte A0's.
-  Which of the two B0 layouts is handed off waits on a decision about B0's ECO limits.
+  setup +4.2 ps at SS; that layout is not an ECO and not part of a release. ``make b0-flow-views`` writes its
+  views, and its abstract LEF is byte for byte A0's. B0's hand-off is the ECO layout. The whole-flow layout can
+  take its place only where the B0 stepping may change every mask.
 * The block does not check the region rule. A picture size that breaks it gives wrong weights without
   ``solve_error``, so software must program ``REGION`` by the rule (*Design review*, C3b).
 * The four-state check after reset relies on the AHB-Lite master driving ``IDLE`` in reset.

@@ -356,3 +356,6 @@ instances. The rule of strict precedence meets setup but still changes 395 insta
 than A0. What is left is a decision on the requirements: a larger ECO budget for the rotation, a B0 made again by
 the whole flow from the patched RTL (no longer an ECO; run 18 made one on A0's floorplan and pins, and it passes
 sign-off with 4.2 ps of setup slack at SS), or a different grant rule for B0.
+
+Since run 19 both misses stand in ``signoff/pending`` with this run's figures and the cause above, so that the
+same sign-off of this layout reads SIGNOFF OPEN. B0 is still not signed off.

@@ -217,3 +217,14 @@ taps and macros. Overflow is from a trial global route where one was made. A das
      - 98,402
      - 15,717 (cells alone, sign-off)
      - ``18_b0_flow.rst``
+   * - 19
+     - cbf70d8 (release 1.1: make signoff from a clean checkout, B0's misses listed as open rows)
+     - A0, margin revision and B0, routed, three whole sign-off runs and the views
+     - A0 +5.8, margin +6.4, B0 -41.8 (sign-off, open row)
+     - B0 -4,450 (sign-off)
+     - +11.6 / +11.7 / +10.0 at FF (sign-off)
+     - as runs 13, 15 and 16
+     - 0
+     - 96,863 / 96,961 / 97,122
+     - 15,311 / 15,324 (A0 / margin, sign-off)
+     - ``19_release.rst``
