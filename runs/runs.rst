@@ -228,3 +228,14 @@ taps and macros. Overflow is from a trial global route where one was made. A das
      - 96,863 / 96,961 / 97,122
      - 15,311 / 15,324 (A0 / margin, sign-off)
      - ``19_release.rst``
+   * - 20
+     - 8c7678a (B0 trial: run 16's new logic mapped again against run 15's arrival times; not kept)
+     - B0 ECO trial, routed, no sign-off run
+     - -134.9
+     - -33,135.1
+     - +10.2 at FF, +27.1 at SS
+     - 7 added
+     - 0
+     - 97,070 (190 changed)
+     - \-
+     - ``20_b0_remap.rst``
