@@ -86,19 +86,25 @@ The flow's own reports on extracted wires:
    * - Figure
      - Run 16
      - Run 20
+     - Run 20, repair with a 5 ps hold margin
    * - Setup WNS at SS before repair (ps)
      - not recorded
      - -150.0 at 483 endpoints
+     - as run 20
    * - Setup WNS at SS after the stage (ps)
      - -44.4
      - -134.9
+     - -45.9
    * - Instances added / resized / moved
      - 214 / 295 / 176 (685)
      - 162 / 12 / 16 (190)
+     - 167 / 355 / 304 (826)
    * - Hold WNS at FF (ps)
      - +10.0
      - +10.2
+     - +9.3
    * - Router violations, final rule check
+     - 0, 0
      - 0, 0
      - 0, 0
 
@@ -117,8 +123,8 @@ On the layout each gate level of the new logic costs about 34 ps, where the synt
 inputs lie spread over the engines and the window buffers. On this path the grant came out 65 ps later than the
 estimate. The routed repair's first round took setup to -57.0 ps with 192 resized cells (119 larger, 67 of
 another Vt, 6 smaller), and was undone because hold at FF fell to 9.9 ps, under the stage's 10 ps margin. Its
-later rounds left the worst ends as they stood. With that round kept the ECO would still have missed setup, and
-changed more than 350 instances.
+later rounds left the worst ends as they stood. Run again with a hold margin of 5 ps, the repair kept its rounds
+and reached -45.9 ps with 826 instances changed, no better than run 16. That run's hook edit was not kept either.
 
 Outcome
 -------
