@@ -149,8 +149,14 @@ die's thermal and process monitor. The block places no cells there and routes no
 check passed on run 12. A scan of run 12's routed layout finds no cell and no signal wire on any layer inside it.
 The block's supply straps on M5 to M9 do pass over it, so the monitor must use M1 to M4 only. No pin lies within
 25 um of it. The pin plan bars the last 35 um of the north and east edges, and the nearest pin in run 12
-(``ahb_hwrite``) is 59.3 um west of the keep-out. Note that the abstract of run 12 obstructs M1 to M9 over the whole
-outline, the keep-out included, so the top has to cut the obstruction back there before it places the monitor.
+(``ahb_hwrite``) is 59.3 um west of the keep-out.
+
+The abstract leaves M1 to M4 open over the keep-out, so the top can place the monitor there without editing the
+view. On each of these layers it holds two obstruction rectangles, from (0, 0) to (395.28, 238.52) um and from
+(0, 238.52) to (370.28, 263.52) um, while M5 to M9 are obstructed over the whole outline. ``make views`` checks
+the abstract against the floorplan's keep-out and fails if any obstruction on M1 to M4 covers part of it. Note
+that the abstracts of run 12 and of release 1.1 still obstruct every layer over the keep-out, so a top that uses
+them has to cut the obstruction back there.
 
 Views
 =====
@@ -170,7 +176,7 @@ the clock tree up to commit 6b06d75.
      - layout with the standard cells merged, the SRAMs as empty cells, since the PDK has no layout for them
      - none
    * - ``wpe.lef``
-     - abstract with outline, signal pins, M9 supply pins and obstructions
+     - abstract with outline, signal pins, M9 supply pins and obstructions, with M1 to M4 open over the keep-out
      - none
    * - ``wpe.v``
      - layout netlist with scan chains and spare cells, without taps and fill

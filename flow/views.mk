@@ -16,8 +16,10 @@ define run_view
 endef
 
 # Abstract
-$(VIEWS)/$(DESIGN_NAME).lef: $(BUILD)/6_final.odb flow/views.tcl
+# An abstract that obstructs M1 to M4 over the keep-out fails, and is deleted.
+$(VIEWS)/$(DESIGN_NAME).lef: $(BUILD)/6_final.odb flow/views.tcl scripts/lef_keepout.py
 	$(call run_view,abstract,VIEW_KIND=abstract)
+	python3 scripts/lef_keepout.py $@ $(FLOORPLAN_PLAN)/plan.json
 
 # Layout, netlist and parasitics as the final stage and the GDS merge wrote them
 $(VIEWS)/$(DESIGN_NAME).gds: $(BUILD)/6_final.gds

@@ -28,8 +28,49 @@ foreach corner $corners {
 read_db $results/6_final.odb
 
 # Abstract
+# The writer obstructs every occupied layer over the whole outline. On M1 to M4 each rectangle is cut back
+# around the keep-out, so that the top can place the die's monitor there. The layout holds nothing on those
+# layers inside it.
 if {$view eq "abstract"} {
     write_abstract_lef -bloat_occupied_layers $output
+
+    set channel [open $::env(FLOORPLAN_PLAN)/plan.json]
+    set found [regexp {"keepout":\s*\[([^\]]*)\]} [read $channel] -> box]
+    close $channel
+    if {!$found} {
+        error "no keep-out in $::env(FLOORPLAN_PLAN)/plan.json"
+    }
+    lassign [regexp -all -inline {[0-9.]+} $box] keep_x0 keep_y0 keep_x1 keep_y1
+
+    set channel [open $output]
+    set lines [split [read -nonewline $channel] \n]
+    close $channel
+    set section ""
+    set layer ""
+    set edited {}
+    foreach line $lines {
+        regexp {^\s*(OBS|END)\M} $line -> section
+        regexp {^\s*LAYER\s+(\S+)} $line -> layer
+        if {$section eq "OBS" && $layer in {M1 M2 M3 M4}
+            && [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x0 y0 x1 y1]
+            && $x0 < $keep_x1 && $keep_x0 < $x1 && $y0 < $keep_y1 && $keep_y0 < $y1} {
+            set low [expr {max($y0, $keep_y0)}]
+            set high [expr {min($y1, $keep_y1)}]
+            set pieces [list [list $x0 $y0 $x1 $low] [list $x0 $high $x1 $y1] \
+                [list $x0 $low [expr {min($x1, $keep_x0)}] $high] [list [expr {max($x0, $keep_x1)}] $low $x1 $high]]
+            foreach piece $pieces {
+                lassign $piece left bottom right top
+                if {$right > $left && $top > $bottom} {
+                    lappend edited "${indent}RECT  $piece ;"
+                }
+            }
+            continue
+        }
+        lappend edited $line
+    }
+    set channel [open $output w]
+    puts $channel [join $edited \n]
+    close $channel
 }
 
 # Constraints and timing models on extracted wires
