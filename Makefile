@@ -168,8 +168,10 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.odb $(BUILD)/klayout.lyt
 	@grep -E "ERROR|WARNING" $(BUILD)/logs/gds.log || true
 
 # Pictures
-# route_small.png is the routed layout at the width of a README page.
-images: $(BUILD)/floorplan.png $(BUILD)/place.png $(BUILD)/route.png $(BUILD)/route_small.png
+# route_small.png is the routed layout at the width of a README page, and floorplan_units.png the same at
+# that width with macros by kind and cells by unit, without wires.
+images: $(BUILD)/floorplan.png $(BUILD)/place.png $(BUILD)/route.png $(BUILD)/route_small.png \
+        $(BUILD)/floorplan_units.png
 
 $(BUILD)/floorplan.png: $(BUILD)/2_floorplan.odb
 $(BUILD)/place.png: $(BUILD)/3_place.odb
@@ -180,6 +182,13 @@ $(BUILD)/%.png: flow/image.tcl
 	IMAGE_DEF=$(patsubst %.odb,%.def,$(filter %.odb,$^)) IMAGE_FILE=$@ IMAGE_WIDTH=$(or $(IMAGE_WIDTH),1600) \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_splash -no_init -exit flow/image.tcl \
 	  > $(BUILD)/logs/image_$*.log 2>&1 || { tail -5 $(BUILD)/logs/image_$*.log; exit 1; }
+
+# The routed DEF comes with 6_final.odb, and the floorplan's plan.json before it.
+$(BUILD)/floorplan_units.png: flow/floorplan_units.py $(BUILD)/6_final.odb
+	$(PYTHON_EXE) flow/floorplan_units.py $(BUILD)/6_final.def $(FLOORPLAN_PLAN)/plan.json $@ $(SC_LEF) \
+	  $(ADDITIONAL_LEFS) > $(BUILD)/logs/image_floorplan_units.log 2>&1 \
+	  || { tail -5 $(BUILD)/logs/image_floorplan_units.log; exit 1; }
+	@grep "^floorplan_units:" $(BUILD)/logs/image_floorplan_units.log
 
 # Floorplan and scan targets, on the routed layout
 check-floorplan: $(BUILD)/6_final.odb
