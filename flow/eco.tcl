@@ -732,19 +732,8 @@ proc file_violations {file} {
     return $count
 }
 
-# Overflow as the incremental global route tells it in the log: what the routes in memory held when it
-# started, and any that it added. Its congestion report keeps the markers of the start's own global route.
-proc overflow {} {
-    if {![info exists ::env(ECO_LOG)] || ![file exists $::env(ECO_LOG)]} {
-        return unknown
-    }
-    set channel [open $::env(ECO_LOG)]
-    set text [read $channel]
-    close $channel
-    set held [lindex [regexp -all -inline {overflow their gcell edges by ([0-9]+) tracks} $text] end]
-    set added [regexp -all {GRT-1288} $text]
-    return "[expr {$held eq {} ? 0 : $held}] held, $added added"
-}
+# Overflow of the global routes, as the layout tool's log tells it; the hook reads it
+run_hook eco/overflow
 
 set channel [open $start/reports/final_summary.txt]
 regexp {setup slow (\S+), hold slow (\S+), setup fast (\S+), hold fast (\S+) ps} [read $channel] -> \
@@ -764,7 +753,7 @@ foreach {label value} [list "instances added" [dict get $counts added] "instance
                            "cells added by repair" $repair_added "cells resized by repair" $repair_resized \
                            "nets rerouted" $rerouted "router violations" [file_violations $reports/eco_drc.rpt] \
                            "rule violations, final check" [file_violations $reports/final_drc.rpt] \
-                           "global route overflow (tracks)" [overflow] \
+                           "global route overflow (tracks)" $::overflow_figure \
                            "antenna nets" $antenna_nets] {
     lappend table [format "%-34s %10s %16s" $label - $value]
 }
