@@ -74,9 +74,14 @@ The timing columns are the flow's own reports on extracted wires, at SS and FF.
      - 96,863, 16.7 %
      - 96,961, 16.8 %
 
-The incremental global route starts from the guides of the routed database, which it counts as 1,845 tracks over
-their gcell edges, and it added 2 on the nets that it routed. Detailed routing of those nets ended with no
-violation. The moves are neighbours that legalisation shifted by at most half a micron when repair resized cells.
+The global route overflow of the ECO stage's figures (1,845 tracks) is the router's count as the last session of
+the routed repair started: the global routes in memory, the base's own as its route stage left them in the
+database and the ECO's reroutes, against the capacity that the 25 % layer adjustment leaves. The base's route
+stage ended at 612 tracks on that count, and the repair's sessions reroute nets around the overflow. Every edge
+still had free tracks, and detailed routing of the touched nets ended with no violation. The stage's first
+figures also read 2 tracks added, which came from matching a message code inside the text of the overflow
+warning itself; no warning of added overflow was given, and the corrected count reads 0 (commit f88b560, the
+layout unchanged). The moves are neighbours that legalisation shifted by at most half a micron when repair resized cells.
 
 Trials
 ------

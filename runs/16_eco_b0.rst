@@ -49,6 +49,13 @@ The timing columns are the flow's own reports on extracted wires.
      - \-
      - 421, 0, 0
 
+The ECO stage's figures also give the global route overflow as 1,130 tracks, 4 added. The 1,130 is the router's
+count as the last session of the routed repair started: the start's own global routes as they stand in its
+database and the ECO's reroutes, against the capacity that the 25 % layer adjustment leaves, with free tracks on
+every edge (the base's route stage ended at 612 tracks on the same count). The 4 added came from matching a
+message code inside the text of the overflow warning, and no warning of added overflow was given; the corrected
+count reads 0 (commit f88b560). Detailed routing ended with no violation.
+
 Cause
 -----
 

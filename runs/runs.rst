@@ -3,7 +3,10 @@ Runs of the wpe level
 
 Every run is at full size with the mission clock (673.4 ps). Timing is the flow's own report at the SS corner with
 5 % derates and 20 ps setup uncertainty (from run 03 on, after routing with extracted parasitics). Before the clock tree it uses ideal clocks, and hold is not repaired. Cell area excludes
-taps and macros. Overflow is from a trial global route where one was made. A dash means the stage was not reached.
+taps and macros. Overflow is from a trial global route where one was made, and otherwise counts tracks over the
+real capacity of the gcell edges. Against the capacity that the 25 % layer adjustment leaves, the flow's global
+routes do overflow: on run 12's layout by 612 tracks on 526 edges as the route stage ended, every edge with free
+tracks. A dash means the stage was not reached.
 
 .. list-table::
    :header-rows: 1
