@@ -43,6 +43,13 @@ if {[info exists env(SYNTH_KEEP_UNITS)] && $env(SYNTH_KEEP_UNITS) ne ""} {
 
 # Constraints
 read_sdc -read_dir $env(SDC_HELPER_DIR) $env(SDC_FILE)
+# Grant terms and reserve, where the flow names them
+# The terms are held by dont_touch, which gives each its own gates back to the registers.
+foreach constraints {GRANT_TERMS GRANT_RESERVE} {
+    if {[info exists env($constraints)] && $env($constraints) ne ""} {
+        read_sdc $env($constraints)
+    }
+}
 
 # The clock gates that the RTL places are kept, enabled or not.
 set clock_gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
