@@ -19,7 +19,7 @@ OPENROAD := openroad -threads $(NUM_CORES)
 .PHONY: flow synth count floorplan scan place cts grt route final gds images check-floorplan FORCE
 .DELETE_ON_ERROR:
 
-flow: final images check-floorplan
+flow: final images check-floorplan $(if $(GRANT_RESERVE),reserve)
 
 # Stage inputs by content
 # Each stage's .sum holds the sums of the files it reads and the settings it takes. It is rewritten only when
@@ -33,11 +33,12 @@ endef
 rtl_sources = $(foreach file,$(shell grep -v -e '^\s*$$' -e '^\s*#' -e '^\s*//' $(RTL_LIST)),\
                 $(if $(wildcard $(file)),$(file),$(dir $(RTL_LIST))$(file)))
 hooks = $(wildcard $(FLOW_HOOKS)/*.tcl)
+layout_settings += $(GRANT_ROOM) $(GRANT_ROOM_LEVELS)
 
 # Layout stages after the floorplan
 # Each runs flow/NAME.tcl, which reads the database of the stage before and writes its own, and prints the
 # summary line of its reports and its run time.
-layout_inputs = $(SDC_FILE) $(LAYOUT_SDC) flow/setup.tcl flow/parasitics.tcl flow/report.tcl $(hooks)
+layout_inputs = $(SDC_FILE) $(LAYOUT_SDC) $(GRANT_RESERVE) flow/grant_room.tcl flow/setup.tcl flow/parasitics.tcl flow/report.tcl $(hooks)
 define run_stage
 	@mkdir -p $(BUILD)/logs $(REPORTS_DIR)
 	@date +%s > $(BUILD)/logs/$(1).start
@@ -51,7 +52,7 @@ endef
 synth: $(SYNTH_NETLIST)
 
 $(BUILD)/synth.sum: FORCE
-	$(call content_sum,$(RTL_LIST) $(rtl_sources) $(SDC_FILE) tools/synth.tcl,\
+	$(call content_sum,$(RTL_LIST) $(rtl_sources) $(SDC_FILE) $(GRANT_TERMS) $(GRANT_RESERVE) tools/synth.tcl,\
 	  "$(SLOW_LIB_FILES)" "$(DONT_USE_CELLS)" $(NUM_CORES) $(synthesis_settings))
 
 $(SYNTH_NETLIST): $(BUILD)/synth.sum
@@ -189,6 +190,15 @@ $(BUILD)/floorplan_units.png: flow/floorplan_units.py $(BUILD)/6_final.odb
 	  $(ADDITIONAL_LEFS) > $(BUILD)/logs/image_floorplan_units.log 2>&1 \
 	  || { tail -5 $(BUILD)/logs/image_floorplan_units.log; exit 1; }
 	@grep "^floorplan_units:" $(BUILD)/logs/image_floorplan_units.log
+
+# Grant reserve slack by load group, on the routed layout with its parasitics
+.PHONY: reserve
+reserve: $(BUILD)/reports/reserve.txt
+
+$(BUILD)/reports/reserve.txt: $(BUILD)/6_final.odb flow/reserve_report.tcl $(GRANT_RESERVE)
+	RESERVE_REPORT=$@ $(run_layout) -log $(BUILD)/logs/reserve.log flow/reserve_report.tcl > /dev/null \
+	  || { tail -20 $(BUILD)/logs/reserve.log; exit 1; }
+	@cat $@
 
 # Floorplan and scan targets, on the routed layout
 check-floorplan: $(BUILD)/6_final.odb

@@ -50,9 +50,9 @@ eco-layout-$(1): $$(eco_flow_$(1))/6_final.gds $$(eco_flow_$(1))/eco.png
 # and again on the shorter period for the cones
 eco-synth-$(1): $$(eco_flow_$(1))/cone/func.sdc
 	@test -f $$(eco_rtl_$(1)) || { echo "no patched sources in $$(eco_rtl_$(1)): run make eco-sources"; exit 1; }
-	@$$(MAKE) --no-print-directory synth BUILD=$$(eco_flow_$(1)) RTL_LIST=$$(eco_rtl_$(1))
+	@$$(MAKE) --no-print-directory synth BUILD=$$(eco_flow_$(1)) RTL_LIST=$$(eco_rtl_$(1)) GRANT_RESERVE=
 	@$$(MAKE) --no-print-directory synth BUILD=$$(eco_flow_$(1))/cone RTL_LIST=$$(eco_rtl_$(1)) \
-	  SDC_FILE=$$(eco_flow_$(1))/cone/func.sdc
+	  SDC_FILE=$$(eco_flow_$(1))/cone/func.sdc GRANT_RESERVE=
 
 # Rewritten only when its content changes, since the period is a setting of this file
 $$(eco_flow_$(1))/cone/func.sdc: $$(SDC_FILE) FORCE

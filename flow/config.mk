@@ -51,6 +51,12 @@ export GRT_LAYER_ADJUSTMENT := 0.25
 # The layout times the functional mode with the scan paths open (flow/layout.sdc). Layout may size the scan
 # flops that synthesis never saw, so its barred cells are synthesis's without SDF*.
 export LAYOUT_SDC := flow/layout.sdc
+# Grant terms, kept by every synthesis, and the grant reserve of the base's synthesis and building stages
+export GRANT_TERMS ?=
+export GRANT_RESERVE ?=
+# Free sites on either side of the cells of the grant and its terms, over so many levels of their fan-in
+export GRANT_ROOM ?= 0
+export GRANT_ROOM_LEVELS ?= 8
 export LAYOUT_DONT_USE_CELLS := $(filter-out SDF*,$(DONT_USE_CELLS))
 
 # Placement

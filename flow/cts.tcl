@@ -6,7 +6,7 @@ set results $::env(RESULTS_DIR)
 
 read_db $results/3_place.odb
 source [file join [file dirname [info script]] parasitics.tcl]
-read_sdc $::env(LAYOUT_SDC)
+read_layout_constraints
 run_hook constraints
 set_dont_use $::env(LAYOUT_DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_ROUTING_LAYERS)
@@ -90,7 +90,7 @@ puts "cts: [llength $macro_pins] SRAM clock pins hung beside [llength $leaves] r
 # some leaves hang below other leaves. Only a net that a tree buffer drives serves: hung straight on a clock
 # gate's output, 160 statistics registers broke the 60 ps clock slew limit (run 07).
 set ::clock_tree_built 1
-read_sdc $::env(LAYOUT_SDC)
+read_layout_constraints
 estimate_parasitics -placement
 source [file join [file dirname [info script]] port_registers.tcl]
 source [file join [file dirname [info script]] scan_stitch.tcl]
@@ -165,7 +165,7 @@ for {set round 1} {$round <= 3} {incr round} {
         }
         incr port_buffers
     }
-    read_sdc $::env(LAYOUT_SDC)
+    read_layout_constraints
     estimate_parasitics -placement
     set arrivals [register_arrivals]
     set undone 0
@@ -184,7 +184,7 @@ for {set round 1} {$round <= 3} {incr round} {
         }
     }
     if {$undone} {
-        read_sdc $::env(LAYOUT_SDC)
+        read_layout_constraints
         estimate_parasitics -placement
         set arrivals [register_arrivals]
     }

@@ -5,7 +5,7 @@ set results $::env(RESULTS_DIR)
 
 read_db $results/3_1_scan.odb
 source [file join [file dirname [info script]] parasitics.tcl]
-read_sdc $::env(LAYOUT_SDC)
+read_layout_constraints
 run_hook constraints
 set_dont_use $::env(LAYOUT_DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)

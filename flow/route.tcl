@@ -8,7 +8,7 @@ set reports $::env(REPORTS_DIR)
 read_db $results/5_1_grt.odb
 source [file join [file dirname [info script]] parasitics.tcl]
 set ::clock_tree_built 1
-read_sdc $::env(LAYOUT_SDC)
+read_layout_constraints
 run_hook constraints
 set_dont_use $::env(LAYOUT_DONT_USE_CELLS)
 

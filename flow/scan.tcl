@@ -38,7 +38,7 @@ puts "scan: [llength $plain] flops made scan flops"
 
 # Constraints
 source [file join [file dirname [info script]] parasitics.tcl]
-read_sdc $::env(LAYOUT_SDC)
+read_layout_constraints
 run_hook constraints
 set_dont_use $::env(LAYOUT_DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)

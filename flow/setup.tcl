@@ -30,3 +30,16 @@ if {[info exists corners] && [llength $corners] > 1} {
         read_liberty $lib
     }
 }
+
+# Layout constraints of the building stages
+# Placement, clock tree and routing of the base also read the grant reserve where the flow names one. The ECO
+# stage and the final reports read the layout constraints alone.
+proc read_layout_constraints {} {
+    read_sdc $::env(LAYOUT_SDC)
+    if {[info exists ::env(GRANT_RESERVE)] && $::env(GRANT_RESERVE) ne ""} {
+        read_sdc $::env(GRANT_RESERVE)
+    }
+    if {[info exists ::env(GRANT_ROOM)] && $::env(GRANT_ROOM) > 0} {
+        source [file join [file dirname [info script]] grant_room.tcl]
+    }
+}
