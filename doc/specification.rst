@@ -1170,3 +1170,56 @@ The equivalence check of the ECO layout has two steps, because the equivalence c
 netlist against the patched RTL directly. It proves the patched synthesis equal to the patched RTL, and ABC's
 combinational check (``scripts/netlist_cec.py``) proves the layout netlist equal to that synthesis, with
 registers, clock gates and macros paired by name, every register's clock source compared, and scan held off.
+
+Grant reserve
+-------------
+
+The base can be laid out with room for B0's grant designed in. Three settings of the flow do it, and the released
+base uses none of them, because the trial of run 21 did not bring B0 within its limits (see below):
+
+* ``GRANT_TERMS`` (``flow/grant_terms.sdc``) keeps each engine's blocked term and the six clash terms as nets of
+  their own in every synthesis, base and ECOs alike, so that B0's ECO builds its chain on them.
+* ``GRANT_RESERVE`` (``flow/grant_reserve.sdc``) asks the base's synthesis, placement, clock tree and routing for
+  more slack than the clock gives on every path through each grant net. The ECO stage, the final reports, the
+  sign-off and the hand-off constraints never read it, so the ECOs' repair does not chase the reserve.
+* ``GRANT_ROOM`` gives the cells of the grant's fan-in cones free sites on either side, for the ECO's new gates.
+
+The reserve of each grant follows from where B0's grant sits. In A0, engine ``e``'s grant is ``e`` stages of the
+priority chain behind the terms. Under rotation every engine can be last in line, three stages behind the terms,
+and its grant then also passes the select by the lead register and the driver that carries the moved loads. On
+the margin layout runs 16 and 20 measured about 34 ps for a gate level and about 25 ps for the driver, and the
+trials' rotated grants reached their loads 695 to 758 ps into the cycle, where engine 0's free request arrived at
+about 567 ps. Engine 3, already last in A0, needs the select, the ECO's inverting level at the cut and the driver
+with its wire, about 105 ps. Each place earlier in the A0 order adds one chain stage, about 18 ps, so engine 0
+needs about 160 ps beyond its A0 grant, which is its free request through one AND gate (about 175 ps after the free
+request):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grant
+     - Chain stages behind the terms in A0
+     - Last in line under rotation
+     - Reserve (ps)
+   * - engine 0
+     - 0
+     - 3, select, driver
+     - 160
+   * - engine 1
+     - 1
+     - 3, select, driver
+     - 140
+   * - engine 2
+     - 2
+     - 3, select, driver
+     - 120
+   * - engine 3
+     - 3
+     - 3, select, driver
+     - 105
+
+The grant nets keep their names from synthesis on, and layout's buffers and copies of a grant hang behind its
+named net, so the reserve is written on the four nets and still reaches every load. ``make reserve`` reports, for
+each group of loads (window-buffer address and enable registers, CTU address and enable registers, the engines'
+request state and valid bits, and the engines' clock-gate enables), the setup slack of the grant paths under the
+clock and with the reserve at SS, and their hold slack at FF.
