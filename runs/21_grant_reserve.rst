@@ -59,12 +59,18 @@ Trials
      - 100,340, 15.7 %
      - +1.4, 268 (189 / 57 / 22)
      - -99.3, -11,730, 255 (94 / 97 / 64)
+   * - r6
+     - as r1, and 160 ps through the terms themselves
+     - +0.1 / +28.0, +11.6
+     - 99,103, 26.1 %
+     - +3.4, 364 (256 / 91 / 17)
+     - -45.4, -1,700, 767 (111 / 160 / 496)
 
 Release 1.1's base reads 0.0 / +27.9, +11.7 ps with 96,863 instances and 16.7 % SLVT on the same reports, its
 margin ECO +1.8 ps with 244 changed instances, and B0 (run 16) -44.4 ps with 685. Changed instances are given as
-added / resized / moved. In r1 and r5 the layout stages also held the terms by dont_touch, which the ECO stage
+added / resized / moved. In r1, r5 and r6 the layout stages also held the terms by dont_touch, which the ECO stage
 cannot connect to (B0's first run on r1 stopped there), so for these two the flag was cleared on the start
-database of each ECO by a one-off script that was not kept. The reserve files of r1, r3, r4 and r5 were trial
+database of each ECO by a one-off script that was not kept. The reserve files of r1 and r3 to r6 were trial
 copies of ``flow/grant_reserve.sdc`` that differ only as the table says. r3 and r4 were stopped after their
 base layouts, since A0 itself missed setup on them.
 
@@ -120,10 +126,10 @@ What B0 gained and what bound it
 
 The kept terms did what they were meant to. B0's ECO built its grant on them with 83 new gates on r1 and 101 on
 r2, against 194 on release 1.1's margin layout (run 16), and the cones found only the two lead flops and one or
-two registers with new logic. The margin ECO stayed within its limit on every trial base that it ran on.
+two registers with new logic. The margin ECO stayed within its limit on r1, r2 and r5.
 
-B0 still missed setup at SS, by 48.3 ps at best (r1), where run 16 missed by 44.4 ps on the flow's reports. The
-worst path of r1's B0 ends at an engine's slot clock-gate enable:
+B0 still missed setup at SS, by 45.4 ps at best (r6) and 48.3 ps on r1, where run 16 missed by 44.4 ps on the
+flow's reports. The worst path of r1's B0 ends at an engine's slot clock-gate enable:
 
 ::
 
@@ -154,6 +160,10 @@ Three things bound it:
   and the changes to 255, within 300, but there the ECO took a spare buffer of the grant island as the driver of
   engine 3's moved loads (17 loads, 32 fF, 56 ps), and B0 missed by 99.3 ps.
 
+A milder reserve through the terms themselves (r6, 160 ps) brought B0's miss to 45.4 ps and its total to
+-1.7 ns, the best of these trials, but took SLVT to 26 % of the instances, shifted 496 start cells and took the
+margin ECO itself to 364 changed instances.
+
 The trials also show how far the layout moves between two runs of nearly the same settings: r1 and r2 differ only
 in whether layout held the terms by dont_touch, and their B0 misses are 48.3 and 96.5 ps.
 
@@ -162,7 +172,8 @@ Verdict
 
 The reworked base is not adopted. On r1, r2 and r5 A0's setup at SS comes within half a picosecond of release
 1.1's flow figure (+0.5, -0.4 and +0.3 ps against 0.0) and the margin ECO stays within 300, but B0 misses setup by
-48.3 ps at best (r1, 472 changed instances), and where it stays within 300 (r5, 255) it misses by 99.3 ps. The
+48.3 ps at best on them (r1, 472 changed instances), and where it stays within 300 (r5, 255) by 99.3 ps. On r6 B0
+missed by least, 45.4 ps, with 767 changed instances and the margin ECO over its limit at 364. The
 base of release 1.1 therefore stands, and B0's open rows keep run 16's figures (setup -41.8 ps at SS at sign-off,
 685 changed instances), which remain the best setup figure of all four attempts. The settings stay in the flow,
 off, so that this run can be made again: ``make flow BUILD=build/reserve GRANT_TERMS=flow/grant_terms.sdc

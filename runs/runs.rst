@@ -243,14 +243,14 @@ tracks. A dash means the stage was not reached.
      - \-
      - ``20_b0_remap.rst``
    * - 21
-     - 7577755 (base laid out again from the frozen RTL with the grant terms kept and a grant reserve, five trial
+     - 7577755 (base laid out again from the frozen RTL with the grant terms kept and a grant reserve, six trial
        settings; not adopted)
      - A0, margin revision and B0 routed on each trial base, no sign-off run
-     - A0 +0.5 / -0.4 / -3.3 / -60.8 / +0.3; B0 best -48.3 (r1)
-     - B0 -4,032 (r1)
-     - +12.0 / +11.9 / +9.7 / +10.9 / +12.3 at FF (A0)
+     - A0 +0.5 / -0.4 / -3.3 / -60.8 / +0.3 / +0.1; B0 best -45.4 (r6)
+     - B0 -1,700 (r6)
+     - +12.0 / +11.9 / +9.7 / +10.9 / +12.3 / +11.6 at FF (A0)
      - not counted
      - 0
-     - 97,622 / 98,352 / 98,005 / 98,807 / 100,340 (A0); B0 472 changed (r1)
+     - 97,622 / 98,352 / 98,005 / 98,807 / 100,340 / 99,103 (A0); B0 767 changed (r6)
      - \-
      - ``21_grant_reserve.rst``
