@@ -254,3 +254,14 @@ tracks. A dash means the stage was not reached.
      - 97,622 / 98,352 / 98,005 / 98,807 / 100,340 / 99,103 (A0); B0 767 changed (r6)
      - \-
      - ``21_grant_reserve.rst``
+   * - 22
+     - cbf70d8 (release 1.1's A0 GDS; the sign-off's DRC check alone with seeds 1 to 4)
+     - DRC on 216 windows in each of four draws, 463 windows drawn in all with run 19's
+     - as run 19
+     - as run 19
+     - as run 19
+     - as run 19
+     - 0 in every draw
+     - as run 19
+     - as run 19
+     - ``22_drc_seeds.rst``
