@@ -320,6 +320,67 @@ by ``hresetn`` lands once or not at all. At the minimum length the core's reset 
 ns. No candidate waits inside the block or is lost in 3,000 random streams with drops and back-pressure. The
 solver's arithmetic matches the specification on 20,000 random and extreme moment sets.
 
+Review of the plan for a base with a grant reserve
+==================================================
+
+Before run 21 the plan to lay the base out again with B0's grant budget designed in went to one pass that had
+the requirements, the plan and the run records of runs 12, 15, 16, 18 and 20. Findings are E1 to E5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 25 15 15
+
+   * - ID
+     - Finding
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Result
+   * - E1
+     - One reserve of 100 to 130 ps is too small for engine 0. Under lead 1 engine 0 is last in line, and its
+       rotated grant reaches its loads at about 715 to 745 ps at SS (the trials measured 695 to 758 ps), 145 to
+       175 ps after its free request, where its earliest loads need it by 611 ps. Engine 3 needs only about
+       105 ps.
+     - serious
+     - Reserve set per grant, 160 ps for engine 0 down to 105 ps for engine 3, and the synthesis reads it too,
+       since a layout-only reserve cannot gain that much across five gate levels.
+     - run 21, reserve by load group and B0's ECO
+     - met within 8 ps but at the clock-gate enables; B0 still missed by 45 to 99 ps
+   * - E2
+     - The reserve would leak into the ECO stage and the final reports, since every layout stage and the ECO stage
+       read the same constraints. The margin ECO's repair would then resize cells on grant paths that it does not
+       touch, against its 300.
+     - serious
+     - The reserve stands in a file of its own, read only by the base's synthesis, placement, clock tree and
+       routing. The ECO stage, the final reports and the sign-off constraints never read it.
+     - run 21, margin ECO's change count
+     - 268 to 276 changed instances on r1, r2 and r5 (364 on r6, whose reserve also ran through the terms)
+   * - E3
+     - Judging at placement misses the worst endpoints. B0 fails at slot clock-gate enables, which sit on early
+       clock pins that ideal clocks hide, and run 16 found placement estimates 40 ps off. FF hold of 10 to 12 ps
+       on the base left the ECO's repair no room.
+     - serious
+     - Judged on the routed, extracted base with its clock tree, with hold at FF of at least 15 ps aimed at on
+       the grant's loads.
+     - run 21, reserve report
+     - hold at FF 75 ps or more on the grant's loads; the clock-gate enables were the worst group, as found
+   * - E4
+     - Implementing the base again changes a released, signed-off A0 and makes the margin revision's pass void.
+     - serious
+     - Taken in part. No rule of the ECOs changes and A0's function does not change. The new base would be
+       adopted only if A0 and the margin revision both read SIGNOFF PASS on it, and otherwise the base of
+       release 1.1 stands.
+     - run 21
+     - not adopted; release 1.1's base stands
+   * - E5
+     - A cheaper route exists: a target that three attempts have missed may stand as an open row, and run 18 shows
+       that B0's RTL closes when laid out whole.
+     - serious
+     - Not taken. The rule lets a miss stand; it does not stop an attempt at a cause that the records name, and
+       run 18 is not an ECO. The hand-off fixes were made beside it, so that they stand whatever it gave.
+     - runs 21 and 22
+     - the attempt missed; B0's open rows stand
+
 Testbench runs
 ==============
 
