@@ -69,7 +69,7 @@ Trials
 Release 1.1's base reads 0.0 / +27.9, +11.7 ps with 96,863 instances and 16.7 % SLVT on the same reports, its
 margin ECO +1.8 ps with 244 changed instances, and B0 (run 16) -44.4 ps with 685. Changed instances are given as
 added / resized / moved. In r1, r5 and r6 the layout stages also held the terms by dont_touch, which the ECO stage
-cannot connect to (B0's first run on r1 stopped there), so for these two the flag was cleared on the start
+cannot connect to (B0's first run on r1 stopped there), so for these three the flag was cleared on the start
 database of each ECO by a one-off script that was not kept. The reserve files of r1 and r3 to r6 were trial
 copies of ``flow/grant_reserve.sdc`` that differ only as the table says. r3 and r4 were stopped after their
 base layouts, since A0 itself missed setup on them.
