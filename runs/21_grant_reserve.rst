@@ -160,6 +160,10 @@ Three things bound it:
   and the changes to 255, within 300, but there the ECO took a spare buffer of the grant island as the driver of
   engine 3's moved loads (17 loads, 32 fF, 56 ps), and B0 missed by 99.3 ps.
 
+The spare islands were left as the base has them (ten gates each, two of them NAND2, two NOR2, one AOI22 and one
+OAI22 beside the grant), so the trials did not test spare gates of the rotated chain's kinds within reach; the
+ECO used at most two spares.
+
 A milder reserve through the terms themselves (r6, 160 ps) brought B0's miss to 45.4 ps and its total to
 -1.7 ns, the best of these trials, but took SLVT to 26 % of the instances, shifted 496 start cells and took the
 margin ECO itself to 364 changed instances.
