@@ -8,11 +8,12 @@ ECO_ROOT ?= build/eco
 ECO_COPIED := rtl tb tests model design.json
 eco_patches_margin := eco/margin/margin.patch
 eco_patches_b0 := eco/margin/margin.patch eco/rotate/rotate.patch
+eco_patches_a1 := eco/a1/rtl.patch
 eco_inputs := $(shell find rtl tb tests model -type f) design.json
 
 .PHONY: eco-sources eco-bench
 
-eco-sources: $(ECO_ROOT)/margin/design.json $(ECO_ROOT)/b0/design.json
+eco-sources: $(ECO_ROOT)/margin/design.json $(ECO_ROOT)/b0/design.json $(ECO_ROOT)/a1/design.json
 
 define eco_copy
 $(ECO_ROOT)/$(1)/design.json: $(eco_inputs) $(eco_patches_$(1)) eco/eco.mk
@@ -23,7 +24,7 @@ $(ECO_ROOT)/$(1)/design.json: $(eco_inputs) $(eco_patches_$(1)) eco/eco.mk
 	sed -i 's#"\(rtl\|tb\|tests\|model\)/#"$(ECO_ROOT)/$(1)/\1/#' $(ECO_ROOT)/$(1)/design.json
 	sed -i 's#^rtl/#$(ECO_ROOT)/$(1)/rtl/#' $(ECO_ROOT)/$(1)/rtl/files.f
 endef
-$(foreach revision,margin b0,$(eval $(call eco_copy,$(revision))))
+$(foreach revision,margin b0 a1,$(eval $(call eco_copy,$(revision))))
 
 # Bench of each revision, as the sign-off command runs it
 eco-bench: eco-sources
