@@ -156,4 +156,32 @@ b0-flow-views:
 	$(MAKE) --no-print-directory views BUILD=$(B0_FLOW) RTL_LIST=$(ECO_ROOT)/b0/rtl/files.f \
 	  -o $(B0_FLOW)/6_final.odb -o $(B0_FLOW)/6_final.gds
 
+# A1: metal-only revision of the base layout
+# A1 wires placed spare cells into the base's routed layout by an explicit edit list, and nothing is placed,
+# resized, repaired or filled. The feasibility step finds the terms by function in the base's netlist and
+# estimates the new paths' slack before any wire is drawn.
+A1_FLOW := $(ECO_ROOT)/a1/flow
+A1_FEASIBILITY := $(ECO_ROOT)/a1/feasibility
+A1_EDITS := eco/a1/edits.txt
+a1_watch_flops := $(foreach flop,0 1 2 3 4 5 6 7,spare_regs_flop_$(flop)) u_regs.solve_start_q$$_DFF_P_ \
+  u_ahb.u_crossing.copy_address_q[0]$$_DFF_P_ u_ahb.u_crossing.rdata_q[4]$$_DFF_P_ u_ahb.hrdata_q[0]$$_DFFE_PP_
+a1_watch_ends := u_regs.solve_ignored_q/D u_regs.solve_start_q$$_DFF_P_/D u_regs.picture_done_q$$_DFFE_PP_/D \
+  u_ahb.u_crossing.rdata_q[4]$$_DFF_P_/D u_ahb.hrdata_q[0]$$_DFFE_PP_/D u_ahb.hrdata_q[1]$$_DFFE_PP_/D
+
+.PHONY: eco-feasibility-a1
+
+eco-feasibility-a1:
+	@test -f $(BASE_FLOW)/6_final.odb || { echo "no base layout in $(BASE_FLOW)"; exit 1; }
+	@mkdir -p $(A1_FEASIBILITY)
+	$(MAKE) --no-print-directory $(A1_FEASIBILITY)/netlist/$(DESIGN_NAME).v CHECKS=$(A1_FEASIBILITY) BUILD=$(BASE_FLOW)
+	python3 scripts/a1_terms.py --netlist $(A1_FEASIBILITY)/netlist/$(DESIGN_NAME).v --def $(BASE_FLOW)/6_final.def \
+	  --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --liberty $(SLOW_LIB_FILES) \
+	  --report $(A1_FEASIBILITY)/terms.txt > /dev/null
+	for corner in slow fast; do \
+	  ESTIMATE_CORNER=$$corner ECO_START=$(BASE_FLOW) ECO_EDITS=$(A1_EDITS) ESTIMATE_FLOPS='$(a1_watch_flops)' \
+	    ESTIMATE_ENDS='$(a1_watch_ends)' $(run_layout) flow/metal_estimate.tcl > $(A1_FEASIBILITY)/estimate_$$corner.txt \
+	    2>&1 || { tail -20 $(A1_FEASIBILITY)/estimate_$$corner.txt; exit 1; }; \
+	done
+	@grep -E "^  (clock|slack)|^(base|edited)" $(A1_FEASIBILITY)/estimate_slow.txt $(A1_FEASIBILITY)/estimate_fast.txt
+
 endif
