@@ -128,9 +128,9 @@ endef
 
 $(foreach revision,$(ECO_REVISIONS),$(eval $(call eco_revision,$(revision))))
 
-# make views hands off B0 beside the base
+# make views hands off B0 and A1 beside the base
 ifeq ($(BUILD),$(BASE_FLOW))
-views: eco-views-b0
+views: eco-views-b0 eco-views-a1
 endif
 
 # B0 made by the whole flow
@@ -183,5 +183,76 @@ eco-feasibility-a1:
 	    2>&1 || { tail -20 $(A1_FEASIBILITY)/estimate_$$corner.txt; exit 1; }; \
 	done
 	@grep -E "^  (clock|slack)|^(base|edited)" $(A1_FEASIBILITY)/estimate_slow.txt $(A1_FEASIBILITY)/estimate_fast.txt
+
+.PHONY: eco-layout-a1 eco-synth-a1 eco-checks-a1 eco-views-a1 eco-slack-a1 eco-masks-a1
+
+eco-synth-a1:
+	@test -f $(ECO_ROOT)/a1/rtl/files.f || { echo "no patched sources in $(ECO_ROOT)/a1: run make eco-sources"; exit 1; }
+	@$(MAKE) --no-print-directory synth BUILD=$(A1_FLOW) RTL_LIST=$(ECO_ROOT)/a1/rtl/files.f GRANT_RESERVE=
+
+eco-layout-a1: $(A1_FLOW)/6_final.gds $(A1_FLOW)/eco.png eco-synth-a1
+
+$(A1_FLOW)/eco.sum: FORCE
+	@test -f $(BASE_FLOW)/6_final.odb || { echo "no base layout in $(BASE_FLOW)"; exit 1; }
+	$(call content_sum,$(BASE_FLOW)/6_final.odb $(A1_EDITS) flow/metal_eco.tcl flow/metal_edits.tcl $(layout_inputs),\
+	  $(NUM_CORES) $(layout_settings))
+
+# Edits and routing of the touched nets; the base's floorplan plan goes along for the checks
+$(A1_FLOW)/6_final.odb: $(A1_FLOW)/eco.sum
+	@mkdir -p $(A1_FLOW)/logs $(A1_FLOW)/reports $(A1_FLOW)/floorplan
+	@date +%s > $(A1_FLOW)/logs/eco.start
+	RESULTS_DIR=$(A1_FLOW) REPORTS_DIR=$(A1_FLOW)/reports ECO_START=$(BASE_FLOW) ECO_EDITS=$(A1_EDITS) \
+	  $(run_layout) -log $(A1_FLOW)/logs/eco.log flow/metal_eco.tcl > /dev/null \
+	  || { tail -20 $(A1_FLOW)/logs/eco.log; exit 1; }
+	cp $(BASE_FLOW)/floorplan/plan.json $(A1_FLOW)/floorplan/plan.json
+	@echo "eco a1: $$(( $$(date +%s) - $$(cat $(A1_FLOW)/logs/eco.start) )) s" > $(A1_FLOW)/logs/eco.time
+	@cat $(A1_FLOW)/reports/final_summary.txt $(A1_FLOW)/logs/eco.time
+	@head -5 $(A1_FLOW)/reports/eco_figures.txt
+
+$(A1_FLOW)/klayout.lyt: $(KLAYOUT_TECH_FILE)
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH_FILE) --output $@ \
+	  --lef-files $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --reference-dir $(A1_FLOW)
+
+$(A1_FLOW)/6_final.gds: $(A1_FLOW)/6_final.odb $(A1_FLOW)/klayout.lyt
+	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$(DESIGN_NAME) \
+	  -rd in_def=$(A1_FLOW)/6_final.def -rd in_files="$(GDS_FILES)" -rd seal_file= -rd out_file=$@ \
+	  -rd tech_file=$(A1_FLOW)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py \
+	  > $(A1_FLOW)/logs/gds.log 2>&1 || { tail -20 $(A1_FLOW)/logs/gds.log; exit 1; }
+	@grep -E "ERROR|WARNING" $(A1_FLOW)/logs/gds.log || true
+
+# Picture, with the spares that A1 wires picked out
+$(A1_FLOW)/eco.png: $(A1_FLOW)/6_final.odb flow/image.tcl
+	IMAGE_DEF=$(A1_FLOW)/6_final.def IMAGE_FILE=$@ IMAGE_WIDTH=800 \
+	  IMAGE_SELECT='spare_regs_nand2x1_* spare_regs_nor2x1_* spare_regs_aoi22x1_* spare_regs_oai22x1_* spare_regs_xor2x1_* spare_regs_bufx4_* spare_solver_xor2x1_* spare_solver_invx2_0 spare_solver_nand2x1_3 u_regs.solve_ignored_q' \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_splash -no_init -exit flow/image.tcl \
+	  > $(A1_FLOW)/logs/image_eco.log 2>&1 || { tail -5 $(A1_FLOW)/logs/image_eco.log; exit 1; }
+
+# Slack of the new paths on A1's extracted wires, at the endpoints that the feasibility step estimated
+eco-slack-a1: $(A1_FLOW)/6_final.odb
+	for corner in slow fast; do \
+	  ESTIMATE_CORNER=$$corner ECO_START=$(A1_FLOW) ECO_EDITS= ESTIMATE_FLOPS='$(a1_watch_flops) u_regs.solve_ignored_q' \
+	    ESTIMATE_ENDS='$(a1_watch_ends)' $(run_layout) flow/metal_estimate.tcl > $(A1_FLOW)/reports/new_paths_$$corner.txt \
+	    2>&1 || { tail -20 $(A1_FLOW)/reports/new_paths_$$corner.txt; exit 1; }; \
+	done
+	@grep -E "^  (clock|slack)" $(A1_FLOW)/reports/new_paths_slow.txt $(A1_FLOW)/reports/new_paths_fast.txt
+
+eco-views-a1: $(A1_FLOW)/6_final.gds
+	@if [ -d $(A1_FLOW)/views ] && [ -n "$$(find $(A1_FLOW)/views -type f ! -newer $(A1_FLOW)/6_final.odb)" ]; \
+	  then rm -rf $(A1_FLOW)/views; echo "$(A1_FLOW)/views: older than the layout, made again"; fi
+	$(MAKE) --no-print-directory views BUILD=$(A1_FLOW) RTL_LIST=$(ECO_ROOT)/a1/rtl/files.f \
+	  -o $(A1_FLOW)/6_final.odb -o $(A1_FLOW)/6_final.gds
+
+eco-checks-a1:
+	status=0; $(MAKE) --no-print-directory -k $(ECO_CHECKS) BUILD=$(A1_FLOW) RTL_LIST=$(ECO_ROOT)/a1/rtl/files.f \
+	  CHECKS=$(A1_FLOW)/checks || status=1; $(MAKE) --no-print-directory eco-masks-a1 || status=1; exit $$status
+
+# Mask list: the GDS layers on which A1 differs from the base. It fails where a base layer differs.
+eco-masks-a1:
+	@test -f $(BASE_FLOW)/6_final.gds -a -f $(A1_FLOW)/6_final.gds || { echo "mask list: a GDS is missing"; exit 1; }
+	@mkdir -p $(A1_FLOW)/reports
+	$(PYTHON_EXE) scripts/mask_list.py $(BASE_FLOW)/6_final.gds $(A1_FLOW)/6_final.gds \
+	  --layer-names $(PLATFORM_DIR)/KLayout/asap7.lyp > $(A1_FLOW)/reports/mask_list.txt 2>&1; \
+	  status=$$?; cat $(A1_FLOW)/reports/mask_list.txt; exit $$status
 
 endif

@@ -18,10 +18,12 @@ gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Layers/M7" visible false
 gui::set_display_controls "Layers/M8" visible false
 gui::set_display_controls "Layers/M9" visible false
-# Cells that an ECO placed, picked out by their name prefix, over the cells alone
+# Cells that an ECO placed or wired, picked out by name patterns, over the cells alone
 if {[info exists ::env(IMAGE_SELECT)] && $::env(IMAGE_SELECT) ne ""} {
     gui::set_display_controls "Nets/*" visible false
-    select -type Inst -name $::env(IMAGE_SELECT) -highlight 0
+    foreach pattern $::env(IMAGE_SELECT) {
+        select -type Inst -name $pattern -highlight 0
+    }
 }
 # The whole-view default fails offscreen, so the die is named as the area.
 set die [[ord::get_db_block] getDieArea]

@@ -56,6 +56,11 @@ proc paths {title} {
 figures "base, extracted wires"
 paths "base, extracted wires"
 
+# Without an edit list the script times the layout as it stands
+if {$::env(ECO_EDITS) eq ""} {
+    exit
+}
+
 estimate_parasitics -placement
 figures "base, wires estimated from placement"
 
