@@ -99,3 +99,10 @@ build = "python3 tests/faults/damage_layout.py gate build/eco/a1/flow/6_final.de
 command = "make -o build/eco/a1/flow/synth/wpe.v equiv-netlists BUILD=build/eco/a1/flow RTL_LIST=build/eco/a1/rtl/files.f CHECKS=build/eco/a1/flow/checks"
 says = "NETLISTS DIFFER"
 needs = ["build/eco/a1/flow/6_final.def", "build/eco/a1/flow/synth/wpe.v"]
+
+[[fault]]
+name = "mask_list_base_layer"
+build = "$PYTHON_EXE tests/faults/damage_gds.py base-layer build/eco/a1/flow/6_final.gds"
+command = "make eco-masks-a1"
+says = "BASE LAYERS DIFFER"
+needs = ["build/flow/6_final.gds", "build/eco/a1/flow/6_final.gds"]
