@@ -8,10 +8,10 @@ ECO_ROOT ?= build/eco
 ECO_COPIED := rtl tb tests model design.json
 eco_patches_margin := eco/margin/margin.patch
 eco_patches_b0 := eco/margin/margin.patch eco/rotate/rotate.patch
-eco_patches_a1 := eco/a1/rtl.patch
+eco_patches_a1 := eco/a1/rtl.patch eco/a1/bench.patch
 eco_inputs := $(shell find rtl tb tests model -type f) design.json
 
-.PHONY: eco-sources eco-bench
+.PHONY: eco-sources eco-bench eco-mutants-a1
 
 eco-sources: $(ECO_ROOT)/margin/design.json $(ECO_ROOT)/b0/design.json $(ECO_ROOT)/a1/design.json
 
@@ -30,3 +30,7 @@ $(foreach revision,margin b0 a1,$(eval $(call eco_copy,$(revision))))
 eco-bench: eco-sources
 	signoff run signoff/wpe_margin.toml --only lock,design,bench --out $(ECO_ROOT)/margin/signoff
 	signoff run signoff/wpe_b0.toml --only lock,design,bench --out $(ECO_ROOT)/b0/signoff
+
+# Mutants of A1's patch, each against A1's directed tests (eco/a1/mutants.txt)
+eco-mutants-a1: $(ECO_ROOT)/a1/design.json
+	python3 scripts/eco_mutants.py a1 --copy $(ECO_ROOT)/a1 --work $(ECO_ROOT)/a1/mutants
