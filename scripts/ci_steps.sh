@@ -64,6 +64,8 @@ if [ "$suite" = ci ]; then
   step eco_sources make eco-sources
   step eco_margin_bench signoff run signoff/wpe_margin.toml --only lock,design,bench --out build/eco/margin/signoff
   step eco_b0_bench signoff run signoff/wpe_b0.toml --only lock,design,bench --out build/eco/b0/signoff
+  step eco_a1_bench signoff run signoff/wpe_a1.toml --only lock,design,bench --out build/eco/a1/signoff
+  step eco_a1_mutants make eco-mutants-a1
 else
   step flow make flow gds
   step signoff signoff run signoff/wpe.toml --record
@@ -90,11 +92,12 @@ else
   skip port_spread "the flow builds no clock tree yet"
 fi
 
-# Revisions after the ECOs: each is made from the one before, signed off under its own configuration and
-# judged by the own checks against its patched RTL; then the hand-off views of the base and of B0
+# Revisions after the ECOs: each is made from the one before it (A1 from the base), signed off under its own
+# configuration and judged by the own checks against its patched RTL; then the hand-off views of the base, B0
+# and A1
 if [ "$suite" = signoff ]; then
   step eco_sources make eco-sources
-  for revision in margin b0; do
+  for revision in margin b0 a1; do
     step "eco_${revision}_layout" make "eco-layout-$revision"
     step "eco_${revision}_signoff" signoff run "signoff/wpe_$revision.toml" --record --out "build/eco/$revision/signoff"
     step "eco_${revision}_checks" make "eco-checks-$revision"
