@@ -453,8 +453,8 @@ Register map
    * - 0x000
      - ``ID``
      - RO
-     - 0x57504501
-     - block identifier
+     - see text
+     - block identifier, one value for each revision
    * - 0x004
      - ``HSTAT``
      - RO
@@ -481,7 +481,7 @@ Register map
      - RO, W1C
      - 0
      - bit 0 ``stats_busy``, bit 1 ``solver_busy``, bit 2 ``solve_error``, bit 3 ``picture_done`` (write 1 to
-       clear)
+       clear). From A1 on also bit 4 ``solve_ignored`` (write 1 to clear)
    * - 0x110
      - ``RATIO``
      - RW
@@ -524,6 +524,9 @@ Register map
      - [2:0] ``Dmax`` of slot 0, [6:4] slot 1, [10:8] slot 2, [14:12] slot 3, from the last ``SOLVE``, 0 for a
        slot it did not solve
 
+``ID`` reads 0x57504501 on the base revision (A0), the margin revision and B0, and 0x57504502 on A1. Software
+can tell from it whether ``STATUS.solve_ignored`` exists.
+
 ``ID`` and ``HSTAT`` live in the ``hclk`` domain and always answer. ``HSTAT.core_in_reset`` is the core reset
 state seen through a synchroniser. It becomes 1 at most 8 ``hclk`` cycles after ``rst_n`` falls and 0 at most 8
 ``hclk`` cycles after ``rst_n`` rises.
@@ -533,6 +536,12 @@ state seen through a synchroniser. It becomes 1 at most 8 ``hclk`` cycles after 
 software writes 1 to bit 3. If a picture finishes in the same cycle as that write, the bit stays set.
 ``solver_busy`` is 1 while the solver runs. ``solve_error`` is set when a slot of the mask had no kept region, and
 is cleared when the next ``SOLVE`` starts. A write to ``SOLVE`` while ``solver_busy`` is 1 is ignored.
+
+From A1 on, such an ignored write sets ``solve_ignored`` (bit 4), so that a read of ``STATUS`` after that write's
+OKAY returns bit 4 at 1. Software clears it by writing ``STATUS`` with bit 4 at 1, and a read after that write's
+OKAY returns 0 unless a later ``SOLVE`` write was ignored. Bits 3 and 4 are cleared independently, and a write with
+bit 4 at 0 leaves it alone. The core's reset clears it, and an AHB reset alone keeps it. On A0, the margin
+revision and B0, bit 4 reads 0.
 
 The solver writes ``DENOM`` and the ``WEIGHT_k`` entries of the slots it solved. Entries of slots it did not solve
 keep their values, and so does ``DENOM`` if it solved none. Software programs ``PIC_SIZE`` and ``REGION`` before the

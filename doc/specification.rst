@@ -1039,9 +1039,11 @@ revisions are named as follows.
      - the cost margin on the base
    * - B0
      - the rotating priority on margin, so both ECOs
+   * - A1
+     - ``STATUS.solve_ignored`` and a new ``ID`` on the base, made in metal alone on A0's released layout
 
-``make eco-sources`` applies the patches in ``eco/`` to copies of the sources in ``build/eco/margin`` and
-``build/eco/b0``. The reference model takes the revision as a setting. Statements elsewhere in this document
+``make eco-sources`` applies the patches in ``eco/`` to copies of the sources in ``build/eco/margin``,
+``build/eco/b0`` and ``build/eco/a1``. The reference model takes the revision as a setting. Statements elsewhere in this document
 hold for every revision unless they name one.
 
 Cost margin
@@ -1223,3 +1225,48 @@ named net, so the reserve is written on the four nets and still reaches every lo
 each group of loads (window-buffer address and enable registers, CTU address and enable registers, the engines'
 request state and valid bits, and the engines' clock-gate enables), the setup slack of the grant paths under the
 clock and with the reserve at SS, and their hold slack at FF.
+
+Metal-only revision A1
+----------------------
+
+A1 is A0 with ``STATUS.solve_ignored`` (bit 4) and ``ID`` at 0x57504502, as the interface specification gives
+them. A0's base layers are released, so A1 changes only wires and vias on M1 to M7 of A0's routed layout. Every
+instance keeps its cell and its place, fill and taps included, and ports, pins, the clock tree, M8, V8 and M9 stay
+as they are. ``signoff/wpe_a1.toml`` holds this with a ``[frozen]`` table against A0's routed DEF, whose only
+exception is the spare flop that takes the new register's name.
+
+In the RTL the flag is one register beside ``picture_done_q``:
+
+.. code-block:: systemverilog
+
+   if (solve_write && solver_busy) solve_ignored_q <= 1'b1;
+   else if (status_write && wdata[4]) solve_ignored_q <= 1'b0;
+
+The set and the clear never meet, since they decode different addresses of one access. The register is on the
+free clock with the core reset, and the read mux returns it at bit 4 of ``STATUS``. ``ID`` changes bits 1:0 only.
+
+The layout edit is an explicit list (``eco/a1/edits.txt``): each line connects one pin of a named placed spare
+to a named net, or renames an instance. ``make eco-layout-a1`` (``flow/metal_eco.tcl``) reads A0's routed
+database, takes each edited spare off its island's tie, applies the list, removes the wires of every net whose
+pins changed and routes those nets again, globally and then in detail. There is no placement, repair or fill
+step, so the result keeps A0's instances exactly, which the stage checks before it writes anything. The ECO stage
+of the other revisions would not serve here, since it places a new cell where no like spare stands within 15 um,
+repairs timing and places fill again.
+
+The list is written from a feasibility step on A0's layout (``make eco-feasibility-a1``). It finds every term
+that the patch needs among the layout netlist's nets by function (``scripts/a1_terms.py``), and it edits A0's
+database in memory and estimates the new paths' setup and hold slack at SS and FF before any wire is drawn
+(``flow/metal_estimate.tcl``). A0 keeps ``SOLVE`` and ``STATUS`` writes only inside other terms, so the patch
+builds them from the write strobe and the address nets. It takes 8 spares of the regs island and 3 of the solver
+island, and one spare flop (run 23). Where a term cannot be made from the spares within reach, A1 is not a
+metal-only change, and no new cell stands in.
+
+The equivalence proof is that of the other ECOs: the patched synthesis against the patched RTL, then the layout
+netlist against that synthesis with registers paired by name (so the spare flop takes its RTL name). The mask
+list (``make eco-masks-a1``, ``scripts/mask_list.py``) compares A0's and A1's GDS layer by layer and fails where a
+base layer differs. The sign-off's DRC check draws a fifth of the die's windows, so the windows that A1's new wires
+cross (``scripts/eco_windows.py``, from the difference of the two DEFs) are drawn by further seeds on A1's GDS,
+and ``scripts/drc_windows.py`` counts which of them the draws reached.
+
+The margin revision and B0 are other steppings and do not carry A1's change. A later ECO on them would take it as
+an RTL patch.
