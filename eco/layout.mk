@@ -184,7 +184,7 @@ eco-feasibility-a1:
 	done
 	@grep -E "^  (clock|slack)|^(base|edited)" $(A1_FEASIBILITY)/estimate_slow.txt $(A1_FEASIBILITY)/estimate_fast.txt
 
-.PHONY: eco-layout-a1 eco-synth-a1 eco-checks-a1 eco-views-a1 eco-slack-a1 eco-masks-a1
+.PHONY: eco-layout-a1 eco-synth-a1 eco-checks-a1 eco-views-a1 eco-slack-a1 eco-masks-a1 eco-windows-a1
 
 eco-synth-a1:
 	@test -f $(ECO_ROOT)/a1/rtl/files.f || { echo "no patched sources in $(ECO_ROOT)/a1: run make eco-sources"; exit 1; }
@@ -236,6 +236,18 @@ eco-slack-a1: $(A1_FLOW)/6_final.odb
 	    2>&1 || { tail -20 $(A1_FLOW)/reports/new_paths_$$corner.txt; exit 1; }; \
 	done
 	@grep -E "^  (clock|slack)" $(A1_FLOW)/reports/new_paths_slow.txt $(A1_FLOW)/reports/new_paths_fast.txt
+
+# DRC windows that A1's new wires cross, from the difference of the two DEFs, and which of them the DRC runs on
+# A1's GDS have drawn: the whole sign-off run's and those of extra seeds, each in a folder of its own
+A1_DRC_RUNS ?= $(wildcard $(ECO_ROOT)/a1/signoff/drc $(ECO_ROOT)/a1/drc_seed*/drc)
+
+eco-windows-a1:
+	@mkdir -p $(A1_FLOW)/reports
+	python3 scripts/eco_windows.py $(BASE_FLOW)/6_final.def $(A1_FLOW)/6_final.def \
+	  --list $(A1_FLOW)/reports/drc_windows.txt > $(A1_FLOW)/reports/drc_windows_crossed.txt
+	@sed -n '/^windows/p' $(A1_FLOW)/reports/drc_windows_crossed.txt
+	$(PYTHON_EXE) scripts/drc_windows.py --windows 1080 --def $(A1_FLOW)/6_final.def \
+	  --targets $(A1_FLOW)/reports/drc_windows.txt $(A1_DRC_RUNS)
 
 eco-views-a1: $(A1_FLOW)/6_final.gds
 	@if [ -d $(A1_FLOW)/views ] && [ -n "$$(find $(A1_FLOW)/views -type f ! -newer $(A1_FLOW)/6_final.odb)" ]; \
