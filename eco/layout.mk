@@ -221,10 +221,12 @@ $(A1_FLOW)/6_final.gds: $(A1_FLOW)/6_final.odb $(A1_FLOW)/klayout.lyt
 	  > $(A1_FLOW)/logs/gds.log 2>&1 || { tail -20 $(A1_FLOW)/logs/gds.log; exit 1; }
 	@grep -E "ERROR|WARNING" $(A1_FLOW)/logs/gds.log || true
 
-# Picture, with the spares that A1 wires picked out
+# Picture of the die's east side, with the spares that A1 wires and the nets it routes again picked out
+a1_image_nets = $(shell sed -n 's/^pin [^ ]* [^ ]* //p' $(A1_EDITS) | sort -u)
 $(A1_FLOW)/eco.png: $(A1_FLOW)/6_final.odb flow/image.tcl
-	IMAGE_DEF=$(A1_FLOW)/6_final.def IMAGE_FILE=$@ IMAGE_WIDTH=800 \
+	IMAGE_DEF=$(A1_FLOW)/6_final.def IMAGE_FILE=$@ IMAGE_WIDTH=800 IMAGE_AREA='270 120 350 263.52' \
 	  IMAGE_SELECT='spare_regs_nand2x1_* spare_regs_nor2x1_* spare_regs_aoi22x1_* spare_regs_oai22x1_* spare_regs_xor2x1_* spare_regs_bufx4_* spare_solver_xor2x1_* spare_solver_invx2_0 spare_solver_nand2x1_3 u_regs.solve_ignored_q' \
+	  IMAGE_NETS='$(a1_image_nets)' \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_splash -no_init -exit flow/image.tcl \
 	  > $(A1_FLOW)/logs/image_eco.log 2>&1 || { tail -5 $(A1_FLOW)/logs/image_eco.log; exit 1; }
 

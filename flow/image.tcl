@@ -25,8 +25,18 @@ if {[info exists ::env(IMAGE_SELECT)] && $::env(IMAGE_SELECT) ne ""} {
         select -type Inst -name $pattern -highlight 0
     }
 }
-# The whole-view default fails offscreen, so the die is named as the area.
+# Nets that an ECO routed again, picked out by name patterns, with every layer shown
+if {[info exists ::env(IMAGE_NETS)] && $::env(IMAGE_NETS) ne ""} {
+    gui::set_display_controls "Layers/M7" visible true
+    foreach pattern $::env(IMAGE_NETS) {
+        select -type Net -name $pattern -highlight 1
+    }
+}
+# The whole-view default fails offscreen, so the die, or the area given in um, is named as the area.
 set die [[ord::get_db_block] getDieArea]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {expr {double($value) / $dbu}}]
+if {[info exists ::env(IMAGE_AREA)] && $::env(IMAGE_AREA) ne ""} {
+    set area $::env(IMAGE_AREA)
+}
 save_image -area $area -width $::env(IMAGE_WIDTH) $::env(IMAGE_FILE)
