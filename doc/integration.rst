@@ -248,12 +248,31 @@ have the same pins, outline, clocks, budgets and resets.
   three upright, and chain 10 holds 1,197 and inverts. The other chains are as in A0. ``make eco-checks``
   traces and shifts every chain of each ECO layout.
 
-``make views`` writes A0's views into ``build/flow/views`` and B0's into ``build/eco/b0/flow/views``, from B0's
-ECO layout. The abstract matches A0's, since pins and outline stay, and each mode's SDC keeps A0's budgets with
+``make views`` writes A0's views into ``build/flow/views``, B0's into ``build/eco/b0/flow/views`` from B0's ECO
+layout, and A1's into ``build/eco/a1/flow/views``. The abstract matches A0's, since pins and outline stay, and each mode's SDC keeps A0's budgets with
 its reference pins resolved again on B0's layout. The GDS, the netlist, the SPEF and the four timing models
 differ. The margin revision is signed off by its own configuration (run 15). B0's layout misses setup at SS by
 41.8 ps and its sign-off fails (run 16), so its views are for trial integration only and must not be used for
 sign-off at the top.
+
+A1
+==
+
+A1 is A0 with ``STATUS.solve_ignored`` (bit 4) and ``ID`` at 0x57504502 (*WPE interface specification*,
+Register map). It was made on A0's released routed layout by wiring spare cells that were already placed, so its
+cells, their places, fill and taps are A0's, and only wires and vias on M1 to M7 differ (*WPE block
+specification*, Metal-only revision A1).
+
+* **For the top.** Pins, pin order, outline, the clock tree, the supply grid on M8 and M9 and the keep-out are
+  A0's. ``make views`` writes A1's views into ``build/eco/a1/flow/views``, and A1's abstract LEF is byte for byte
+  A0's (run 23). The GDS, the netlist, the SPEF and the timing models differ, and the SDC of each mode keeps A0's
+  budgets. A top built on A0's abstract takes A1's views without any change of its floorplan.
+* **Masks.** Against A0's GDS, A1 differs on M1 to M7 and V1 to V6 and on no other layer (``make eco-masks-a1``,
+  run 23), so its mask set is A0's base masks with these 13 metal and via masks made again.
+* **Software.** ``ID`` tells the revisions apart: 0x57504501 on A0, the margin revision and B0, and 0x57504502 on
+  A1. Only A1 has ``STATUS.solve_ignored``. On the others bit 4 reads 0.
+* **Other revisions.** The margin revision and B0 do not carry A1's change. They are other steppings made from
+  A0's layout, and a later ECO on them would take A1's change as an RTL patch.
 
 Open items
 ==========
