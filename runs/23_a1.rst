@@ -163,3 +163,240 @@ there once A1 is extracted. In a first version of the edit list the XOR2x1 drove
 193 ps at ``rdata_q[4]`` and -8.5 ps of estimated slack; the BUFx4 was added for that. The estimate reports no
 slew, capacitance or fanout miss. The set path's worst start is the core reset's synchroniser, through its
 buffer tree to ``net10669``.
+
+Layout
+------
+
+``make eco-layout-a1`` applied the list to A0's routed database in 41 s. The stage took each edited spare off its
+tie, removed the wires of the 25 nets whose pins changed (the new nets, the old nets that lost a pin, the terms
+that gained one and the two islands' tie nets) and routed them again, first globally and then in detail. The
+detailed router took 5 s and cleared its only violation, a short on M5, in its second pass. The stage found every
+instance with its cell, place and orientation unchanged before it wrote the database. A second run in another
+folder gave the same DEF, netlist and database byte for byte at four threads.
+
+.. image:: 23_a1.png
+
+The picture (``make eco-layout-a1``) shows the east side of the die from x = 270 um to 350 um and from y = 120 um
+to the top edge, with the wires of the 25 touched nets in yellow. They run from the AHB slave and the crossing's
+read data at the top edge down to the regs island on the right (x = 334 um, y = 160 um) and the solver island below
+the centre (x = 312 um, y = 143 um).
+
+From the layout stage's report::
+
+    instances changed                  0
+    nets rerouted                      25
+    router violations                  0
+    rule violations, final check       0
+    antenna nets                       0
+
+The difference of the two DEFs (``make eco-windows-a1``) shows 26 nets whose routing changed: the 25 touched nets
+and ``net2608`` (a BUFx3 to BUFx3 link beside the regs island), which the detailed router ripped up and routed
+again to clear the short. Three more nets (the leaf ``clknet_leaf_127_clk``, a scan enable and a scan link) keep
+their routing, and only the flop's new name shows in their pin lists. The new wires cross 41 of the die's 1,080
+DRC windows.
+
+Proof
+-----
+
+``make eco-checks-a1`` ran every own check on A1's layout against A1's RTL, and each passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - patched synthesis against patched RTL (equivalence checker)
+     - EQUIVALENT
+   * - layout netlist against patched synthesis (ABC's cec, registers paired by name)
+     - NETLISTS EQUIVALENT, 23,619 points compared (17,999 registers)
+   * - four-state reset of the layout netlist
+     - XCHECK PASS, 16 core and 2 AHB samples known
+   * - scan shift through every chain
+     - SHIFT PASS, 16 chains, 64 bits each after up to 1,197 flops
+   * - SLVT share
+     - 16.7 %
+   * - keep-out
+     - clear
+   * - port-register clock spread
+     - within 20.4 ps at SS (limit 30 ps)
+
+The spare flop keeps its place on chain 10, so the chains' lengths and polarities are A0's.
+
+Slack after wiring
+~~~~~~~~~~~~~~~~~~
+
+``make eco-slack-a1`` times A1's extracted layout at the feasibility step's endpoints, each corner in a session
+of its own.
+
+.. list-table:: Slack (ps), setup at SS and hold at FF
+   :header-rows: 1
+
+   * - Endpoint
+     - A0 extracted
+     - A1 estimated
+     - A1 extracted
+   * - ``u_regs.solve_ignored_q`` D, setup / hold
+     - (tied low)
+     - 137.2 / 41.1
+     - 161.2 / 42.1
+   * - ``rdata_q[4]`` D, setup / hold
+     - 142.5 / 61.6
+     - 25.7 / 64.0
+     - 87.3 / 49.4
+   * - ``hrdata_q[0]`` D, setup / hold
+     - 536.8 / 19.7
+     - 188.4 / 165.1
+     - 316.6 / 99.9
+   * - ``hrdata_q[1]`` D, setup / hold
+     - 539.0 / 47.0
+     - 245.2 / 154.2
+     - 353.9 / 90.8
+
+As on A0, the placement estimate read the read path about 60 ps worse than the extraction. The block's worst
+paths are elsewhere and unchanged.
+
+Mask list
+---------
+
+``make eco-masks-a1`` compares A0's GDS with A1's, layer by layer, with the cells and vias that the top cell
+places. Its output::
+
+    layers that differ: 13; masks: M1 M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6
+    BASE LAYERS UNCHANGED
+
+M1 differs only by the landing pads of new VIA12s over the cells' pins. With a 2 um box of active area planted at
+the die's centre in a copy of A1's GDS, the same script reported ``BASE LAYERS DIFFER: Active drawing`` and exited
+with 1, and the sign-off's fault check repeats that planting.
+
+Views
+-----
+
+``make eco-views-a1`` wrote A1's views into ``build/eco/a1/flow/views``. The abstract passed the keep-out rule (8
+obstructions on M1 to M4, none over the keep-out) and is byte for byte A0's.
+
+Bench
+-----
+
+A1's bench is the base bench with ``ID`` at 0x57504502 and the directed tests of ``STATUS.solve_ignored`` after the
+``ahb`` run (``+test=ahb +then=a1_status``). With the bench patch applied and A0's RTL, the bench failed with 19
+errors, among them::
+
+    reset value: 000 reads 57504501, expected 57504502
+    a1_status: STATUS after a SOLVE while the solver is busy: 10c reads 0000000a, expected 0000001a
+    reset: a1_status: STATUS after an AHB reset: 10c reads 00000002, expected 00000012
+
+On A1's RTL all runs pass. ``make eco-mutants-a1`` runs 55 mutants of the patch (set term 5, clear term 6, core
+reset 3, read select 5, ``STATUS`` bit positions 3, ``picture_done`` cleared by bit 4, and each of the 32 ``ID``
+bits) against the directed tests: all 55 were killed in 83 s. The script fails when the unmutated RTL fails, when
+a substitution does not match exactly once, and when a run ends without a verdict, and each of these was seen.
+A candidate mutant ``solve_begin = solve_write`` was dropped from the list: it differs only when a ``SOLVE`` write
+lands in the solver's last busy cycle, which no bus access can aim at.
+
+Sign-off
+--------
+
+``signoff run signoff/wpe_a1.toml --record`` ran twice on the same layout. The first run read SIGNOFF FAIL on one
+item of 30 checks, the ECO goal, which was then written as ``cells_added + cells_resized + cells_moved`` at most 0::
+
+    FAIL  goals        4 of 5 items passed, 0 s
+            fail eco_changes: 1 (at most 0)
+    SIGNOFF FAIL wpe_a1 (not signed off): 29 passed; failed: goals; not applicable: antenna, rebuilt, levels, record
+
+The frozen check counts the spare flop that takes the name ``u_regs.solve_ignored_q`` as one instance removed and
+one added, although its cell, place, clock pin and scan links stay, and its ``base_layers`` item read 0 changes.
+The goal now counts removals too and allows exactly the rename's two, so any other added, removed, resized or
+moved instance still fails it. The second run read::
+
+    PASS  frozen       10 of 10 items passed, 892 s
+            note: clock_tree: frozen.except allows 2 changes
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  faults       2 of 2 items passed, 310 s
+    PASS  drc          3 of 3 items passed, 6259 s
+    SIGNOFF PASS wpe_a1: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+Its ``--record`` wrote A1's figures into ``runs/signoff.csv`` (``eco_changes`` 2, the rename).
+
+.. list-table:: A1 against A0 at sign-off
+   :header-rows: 1
+
+   * - Figure
+     - A0 (run 12)
+     - A1 (run 23)
+   * - setup, ``func``, SS / TT / FF (ps)
+     - +5.8 / +97.2 / +140.4
+     - +5.8 / +97.2 / +140.4
+   * - hold, ``func``, SS / TT / FF (ps)
+     - +27.8 / +16.9 / +11.6
+     - +27.8 / +16.9 / +11.6
+   * - setup, ``shift``, SS (ps)
+     - +507.9
+     - +314.4, ``rdata_q[0]`` to ``hrdata_q[0]`` through the new XOR2
+   * - port registers against the mean arrival, SS (ps)
+     - 13.0
+     - 13.0
+   * - static IR drop, VDD / VSS
+     - 1.52 % / 1.56 %
+     - 1.52 % / 1.56 %
+   * - power on the workload run, TT
+     - 284.7 mW
+     - 284.7 mW
+   * - frozen items
+     - \-
+     - ports, pins, pin order, outline, clock tree (2 names excepted), base layers, M8, V8 and M9: 0 changes
+   * - nets rerouted (frozen check)
+     - \-
+     - 26
+
+The block's worst paths are A0's, since A1 touches none of them. In ``shift`` the clocks run at 10 ns, and the
+worst setup path now runs from the crossing's read data through A1's ``ID`` gate on bit 0.
+
+DRC
+---
+
+A1's new wires cross 41 of the die's 1,080 windows, all in the east half between x = 296 um and 346 um
+(``make eco-windows-a1``). The sign-off's DRC check draws 216 windows by its seed, and the same seed draws the same
+windows on A0's GDS and on A1's (seed 5 gave the same 216 on both). Seeds for A1 were therefore chosen by the
+windows they draw: the windows of seeds 1 to 7 came from run 22 and run 24 on A0, and those of seeds 8 to 19 from
+runs on A1's GDS that were stopped once their windows were written, before the deck ran. Each chosen seed then ran
+whole on A1's GDS with ``signoff run signoff/wpe_a1.toml --only drc --seed N -j 4 --out build/eco/a1/drc_seedN``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw on A1's GDS
+     - Violations
+     - Markers in stock-block rules
+     - Crossed windows drawn
+   * - default (the whole sign-off run)
+     - 0
+     - 139,293
+     - 10
+   * - seed 5
+     - 0
+     - 142,592
+     - 14
+   * - seed 12
+     - 0
+     - 143,553
+     - 9
+   * - seed 19
+     - 0
+     - 139,975
+     - 9
+   * - seed 4
+     - 0
+     - 141,922
+     - 10
+   * - seed 13
+     - 0
+     - 139,990
+     - 8
+
+Together the six draws reached 29 of the 41 crossed windows, and 484 of the 1,080 windows in all. The other 12 were
+drawn by none of the 20 draws read (the default and seeds 1 to 19) and have not been checked::
+
+    31 17   31 18   31 20   31 21   31 22   32 14   32 15   32 18   32 21   32 22   33 21   33 22
+
+(column and row, 9.882 x 9.760 um each from the die's origin, so x = 306 to 336 um and y = 137 to 225 um). They lie
+along the long vertical wires from the crossing at the top edge down to the regs island. Seeds 11 and 14 draw one
+more each; they were started on A1's GDS but ENDED_11_14.

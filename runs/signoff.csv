@@ -16,6 +16,24 @@ wpe,synth_cells,77605
 wpe,throughput_per_engine,1
 wpe,timed_endpoints,80874
 wpe,wire_length_um,1.26856e+06
+wpe_a1,bench_engines,4
+wpe_a1,bench_latency_cycles,48
+wpe_a1,bench_pairs_per_32_cycles,4
+wpe_a1,cell_area_um2,15310.7
+wpe_a1,core_area_um2,101337
+wpe_a1,die_area_um2,104164
+wpe_a1,eco_changes,2
+wpe_a1,excepted_endpoints,336
+wpe_a1,exceptions,18
+wpe_a1,hold_slack_ns,0.011648
+wpe_a1,max_delays_ns,0.6734
+wpe_a1,period_ns,0.6734
+wpe_a1,power_mw,284.719
+wpe_a1,setup_slack_ns,0.005796
+wpe_a1,synth_cells,77018
+wpe_a1,throughput_per_engine,1
+wpe_a1,timed_endpoints,80876
+wpe_a1,wire_length_um,1.26929e+06
 wpe_b0,bench_engines,4
 wpe_b0,bench_latency_cycles,48
 wpe_b0,bench_pairs_per_32_cycles,4
