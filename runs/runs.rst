@@ -265,3 +265,55 @@ tracks. A dash means the stage was not reached.
      - as run 19
      - as run 19
      - ``22_drc_seeds.rst``
+   * - 23
+     - 040d55e (A1: spares of A0's release layout wired by an explicit list, 25 nets routed again)
+     - A1, routed in metal alone, a whole sign-off run, DRC seeds on its GDS
+     - +5.8 (sign-off, as A0)
+     - 0
+     - +11.6 at FF, +27.8 at SS (sign-off)
+     - not counted (incremental route of the 25 touched nets)
+     - 0
+     - 96,863 (0 changed)
+     - 15,311 (sign-off)
+     - ``23_a1.rst``
+   * - 24
+     - cbf70d8 (release 1.1's A0 GDS; the sign-off's DRC check alone with seeds 5 to 7)
+     - DRC on 216 windows in each draw
+     - as run 19
+     - as run 19
+     - as run 19
+     - as run 19
+     - 0 in every draw (seeds 5, 6, 7), 532 windows drawn in all
+     - as run 19
+     - as run 19
+     - ``24_drc_seeds.rst``
+
+B0 as an ECO
+------------
+
+B0 (the rotating grant on the margin revision) has not met its limits as an ECO in four attempts, and its two
+misses stand in ``signoff/pending`` with the figures of run 16, the best of them.
+
+* Run 16 (``16_eco_b0.rst``): the loads of the four grant signals move to the rotated grant, which keeps every
+  register behind it, and the layout netlist is proved equal to the patched synthesis. The rotated grant adds about
+  150 ps to paths that have 37 to 65 ps to spare, so the layout misses setup at SS by 41.8 ps at sign-off, and
+  repair's resizing takes the changes to 685 instances. Later trials with a one-hot lead, a grant written out as a
+  flat sum of products, kept terms and shorter cone periods missed setup by 37 to 86 ps or changed more than 400
+  instances. A grant mapped by hand into one gate for each kept net missed by 42 to 63 ps with 730 to 860 changed
+  instances, since the base holds the clash terms and free requests only in parts. A grant rule of strict
+  precedence, which is not the specified rule, met setup but changed 395 instances.
+* Run 20 (``20_b0_remap.rst``): the grant's logic mapped again for the arrival times of its inputs on the margin
+  layout was 47 ps faster by the synthesis's estimate but missed setup by 135 ps once routed, and by 46 ps with 826
+  changed instances where its repair kept every round. Engine 0's loads need its grant 40 ps after its free
+  request, and the rotated grant takes five or more gate levels beyond it.
+* Run 21 (``21_grant_reserve.rst``): the base laid out again from the same RTL with the clash terms kept as nets of
+  their own and a reserve of 105 to 160 ps on the grants. A0 closed within a picosecond of its released figure and
+  the margin ECO within 300, and B0's new logic fell to 83 gates, but B0 still missed setup at SS by 45.4 ps at best
+  (767 changed instances) and by 99.3 ps where it stayed within 300. The terms come 270 ps into the cycle, and the
+  slot clock-gate enables sit on clock pins 118 ps early, so the base of release 1.1 stands.
+* Run 18 (``18_b0_flow.rst``): the same patched RTL laid out by the whole flow on A0's floorplan and pins passes
+  sign-off under ``signoff/wpe_b0_flow.toml`` (setup +4.2 ps at SS). That layout is not an ECO, and ``make signoff``
+  leaves it out.
+
+Closing B0 as an ECO would need a larger ECO budget or another grant rule. The other way is B0 made again by the
+whole flow, where the B0 stepping may change every mask.
