@@ -381,6 +381,63 @@ the requirements, the plan and the run records of runs 12, 15, 16, 18 and 20. Fi
      - runs 21 and 22
      - the attempt missed; B0's open rows stand
 
+Review of the plan for the metal-only revision A1
+=================================================
+
+Before A1's feasibility step the plan to add ``STATUS.solve_ignored`` and a new ``ID`` to A0 by wiring placed
+spares went to one pass that read the requirements, the plan, the specification, the register RTL, the ECO stage's
+scripts and the margin revision's sign-off configuration. It ran no flow and had no netlist, so its net and
+distance points were reasoned, not measured. Findings are M1 to M4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 25 15 15
+
+   * - ID
+     - Finding
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Result
+   * - M1
+     - The frozen clock-tree item keys sinks by name. Renaming a spare flop to its RTL register reads as one sink
+       removed and one added, though pin, leaf and driver are unchanged, and keeping the spare's name breaks the
+       layout-to-synthesis proof, which pairs registers by name.
+     - serious
+     - The renamed flop, old and new names, stands under ``except`` of ``[frozen]`` with its reason, as the margin
+       revision's flops do.
+     - ``wpe_a1`` sign-off, frozen group (run 23)
+     - ``clock_tree`` passes with the two names excepted, ``base_layers`` reads 0 changes, and the proof paired
+       the renamed flop with its register
+   * - M2
+     - The gate budget assumes nets that A0 likely lacks: ``solve_write`` exists only inside ``solve_begin`` and
+       ``status_write`` only with ``wdata[3]``. The ECO stage places a new cell where no like spare is within
+       15 um, runs repair and places fill again, any of which breaks the base layers.
+     - serious
+     - A feasibility step finds every term in A0's layout netlist by function before any commit. The layout edit is
+       an explicit list of connections to named spares, routed incrementally, with no placement, repair or fill.
+     - run 23 (terms, spares by island), ``base_layers`` in ``wpe_a1``
+     - no ``SOLVE`` or ``STATUS`` write net, as found; the ``SOLVE`` address with the reset term and the solver's
+       idle term exist, so 11 gates and one flop of two islands serve; instances unchanged, base layers frozen
+   * - M3
+     - The set path runs from the crossing's copied address flops through x1 spares that cannot be resized, where
+       the margin revision's worst path had +6.4 ps at SS, and the spare flop's leaf was never timed. FF hold on A0
+       is +11.6 ps.
+     - serious
+     - The feasibility step reads the spare flops' clock arrivals at SS and FF and estimates setup and hold of the
+       new paths before wiring; a staging flop may take the decode a cycle earlier.
+     - run 23, slack before and after
+     - set path +137.2 ps estimated, +161.2 ps extracted at SS, hold +42.1 ps at FF; read path +87.3 ps; no staging
+       flop needed
+   * - M4
+     - The sign-off DRC draws 216 of 1,080 windows, so A1's rewired spare pins may never be checked by the deck.
+     - serious
+     - A1's record lists the windows that its rerouted nets cross, from the DEF difference, and draws seeds until
+       each has been checked, or lists it as unchecked.
+     - run 23, DRC section
+     - 41 windows crossed; six draws on A1's GDS, each with 0 violations, reached 29 of them, and the other 12
+       were drawn by none of 20 draws and stay unchecked
+
 Testbench runs
 ==============
 
