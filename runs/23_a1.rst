@@ -328,9 +328,12 @@ Its ``--record`` wrote A1's figures into ``runs/signoff.csv`` (``eco_changes`` 2
    * - hold, ``func``, SS / TT / FF (ps)
      - +27.8 / +16.9 / +11.6
      - +27.8 / +16.9 / +11.6
-   * - setup, ``shift``, SS (ps)
-     - +507.9
-     - +314.4, ``rdata_q[0]`` to ``hrdata_q[0]`` through the new XOR2
+   * - setup, ``shift``, SS / TT / FF (ps)
+     - +507.9 at SS
+     - +314.4 / +429.0 / +490.1, ``rdata_q[0]`` to ``hrdata_q[0]`` through the new XOR2
+   * - hold, ``shift``, SS / TT / FF (ps)
+     - +27.8 / +16.9 / +11.6
+     - +27.8 / +16.9 / +11.6
    * - port registers against the mean arrival, SS (ps)
      - 13.0
      - 13.0
