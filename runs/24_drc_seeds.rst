@@ -44,6 +44,6 @@ The script now also places each drawn window on the die's grid of 40 x 27 window
 extent of its via layers V2 to V6, which the supply grid puts across every window. The first version placed them by
 the cells' extent, which put two windows beside a macro on one place of the grid, and the script failed on that.
 
-A fourth and further seeds were planned here, to make eight more draws on A0. Seed 8 was started and stopped
-after 20 minutes, since with A1's draws beside it none of them would have ended within the session, and seeds 8
-to 12 were not drawn on A0.
+Eight more draws on A0 were planned here, but only these three ran to the end. Seed 8 was started twice and
+stopped both times, after 20 and 11 minutes, since beside A1's draws of run 23 it would not have ended within the
+session. Seeds 8 to 12 have not been drawn on A0.
