@@ -435,7 +435,7 @@ distance points were reasoned, not measured. Findings are M1 to M4.
      - A1's record lists the windows that its rerouted nets cross, from the DEF difference, and draws seeds until
        each has been checked, or lists it as unchecked.
      - run 23, DRC section
-     - 41 windows crossed; six draws on A1's GDS, each with 0 violations, reached 29 of them, and the other 12
+     - 41 windows crossed; eight draws on A1's GDS, each with 0 violations, reached 31 of them, and the other 10
        were drawn by none of 20 draws and stay unchecked
 
 Testbench runs

@@ -394,12 +394,20 @@ whole on A1's GDS with ``signoff run signoff/wpe_a1.toml --only drc --seed N -j 
      - 0
      - 139,990
      - 8
+   * - seed 14
+     - 0
+     - 138,587
+     - 10
+   * - seed 11
+     - 0
+     - 140,828
+     - 8
 
-Together the six draws reached 29 of the 41 crossed windows, and 484 of the 1,080 windows in all. The other 12 were
-drawn by none of the 20 draws read (the default and seeds 1 to 19) and have not been checked::
+Together the eight draws reached 31 of the 41 crossed windows, and 534 of the 1,080 windows in all. The other 10
+were drawn by none of the 20 draws read (the default and seeds 1 to 19) and have not been checked::
 
-    31 17   31 18   31 20   31 21   31 22   32 14   32 15   32 18   32 21   32 22   33 21   33 22
+    31 17   31 18   31 20   31 21   31 22   32 14   32 15   32 18   32 22   33 22
 
 (column and row, 9.882 x 9.760 um each from the die's origin, so x = 306 to 336 um and y = 137 to 225 um). They lie
-along the long vertical wires from the crossing at the top edge down to the regs island. Seeds 11 and 14 draw one
-more each; they were started on A1's GDS but ENDED_11_14.
+along the long vertical wires from the crossing at the top edge down to the regs island. Finding draws for them
+would take more seeds than the session had time for.
