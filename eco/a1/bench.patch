@@ -188,7 +188,7 @@ diff -ruN a/tb/unit/ahb/tb_ahb.sv b/tb/unit/ahb/tb_ahb.sv
  
    localparam int RESULT_OKAY = 0;
    localparam int RESULT_ERROR = 1;
-@@ -506,7 +507,7 @@
+@@ -508,7 +509,7 @@
  
      // Reset values
      measure_waits = 1'b1;
@@ -197,7 +197,7 @@ diff -ruN a/tb/unit/ahb/tb_ahb.sv b/tb/unit/ahb/tb_ahb.sv
      expect_read(HSTAT, 32'h0);
      expect_read(PIC_SIZE, 32'h0);
      expect_read(REGION, 32'h0);
-@@ -565,7 +566,7 @@
+@@ -567,7 +568,7 @@
      ahb_write(STATS_LO, 32'hFFFF_FFFF);
      ahb_write(12'h140, 32'hFFFF_FFFF);
      ahb_write(12'h080, 32'hFFFF_FFFF);
@@ -206,7 +206,7 @@ diff -ruN a/tb/unit/ahb/tb_ahb.sv b/tb/unit/ahb/tb_ahb.sv
      expect_read(HSTAT, 32'h0);
      expect_read(DMAX, 32'h0);
      expect_read(12'h140, 32'h0);
-@@ -603,7 +604,7 @@
+@@ -605,7 +606,7 @@
        end
      end
      check(list_rdata[1], 32'h0000_0102, "pipelined RATIO");
@@ -215,7 +215,7 @@ diff -ruN a/tb/unit/ahb/tb_ahb.sv b/tb/unit/ahb/tb_ahb.sv
      check(list_rdata[4], 32'h0, "pipelined HSTAT");
      check(list_rdata[6], 32'h3, "pipelined DENOM");
      check(list_rdata[9], 32'h0000_0304, "pipelined RATIO again");
-@@ -638,7 +639,7 @@
+@@ -640,7 +641,7 @@
      check(32'(solve_starts), 32'd1, "SOLVE while busy");
      check(32'(solve_mask), 32'hB, "solve mask after a refused SOLVE");
      expect_read(SOLVE, 32'h0);
@@ -224,7 +224,7 @@ diff -ruN a/tb/unit/ahb/tb_ahb.sv b/tb/unit/ahb/tb_ahb.sv
      weight_wr_index = 2'd2;
      weight_wr_delta = 8'hF6;
      weight_wr_offset = 8'h07;
-@@ -655,7 +656,8 @@
+@@ -657,7 +658,8 @@
      expect_read(WEIGHT_0 + 12'h8, 32'h0000_07F6);
      expect_read(DENOM, 32'h5);
      expect_read(DMAX, 32'h0000_6002);
@@ -234,7 +234,7 @@ diff -ruN a/tb/unit/ahb/tb_ahb.sv b/tb/unit/ahb/tb_ahb.sv
      solve_error = 1'b0;
  
      // Same-cycle writes to one weight entry: the solver wins
-@@ -728,7 +730,7 @@
+@@ -730,7 +732,7 @@
        fail("core read during core reset not refused");
      end
      expect_read(HSTAT, 32'h1);
@@ -243,8 +243,15 @@ diff -ruN a/tb/unit/ahb/tb_ahb.sv b/tb/unit/ahb/tb_ahb.sv
      rst_n = 1'b1;
      ahb_write(RATIO, 32'h0000_4321, RESULT_ERROR);
      wait_core_ready();
-diff -ruN a/tb/wpe_tb.sv b/tb/wpe_tb.sv
---- a/tb/wpe_tb.sv
+@@ -748,7 +750,7 @@
+     if (list_result[0] != RESULT_OKAY) begin
+       fail("ID read in the first cycle after hresetn rises not answered");
+     end else begin
+-      check(list_rdata[0], 32'h5750_4501, "ID in the first cycle after hresetn rises");
++      check(list_rdata[0], ID_VALUE, "ID in the first cycle after hresetn rises");
+     end
+     if (list_result[1] != RESULT_ERROR) begin
+       fail("byte read in the second cycle after hresetn rises not refused");
 +++ b/tb/wpe_tb.sv
 @@ -22,12 +22,13 @@
    localparam logic [11:0] ADDR_STATS_LO = 12'h134;

@@ -116,11 +116,13 @@ module tb_ahb;
     .reset_n_out(core_rst_n)
   );
 
+  // The slave takes the port output, one hclk edge ahead of the logic output, as in the top
   wpe_reset_sync u_ahb_reset_sync (
-    .clk        (hclk),
-    .reset_n_in (hresetn),
-    .scan_mode  (scan_mode),
-    .reset_n_out(ahb_rst_n)
+    .clk         (hclk),
+    .reset_n_in  (hresetn),
+    .scan_mode   (scan_mode),
+    .reset_n_port(ahb_rst_n),
+    .reset_n_out ()
   );
 
   wpe_ahb_slave u_ahb (
@@ -739,13 +741,35 @@ module tb_ahb;
 
     // hclk reset alone: core registers keep their values
     ahb_reset(AHB_RESET_MIN);
-    ahb_read(ID, data, result);
-    if (result != RESULT_ERROR) begin
-      fail("read in the first cycle after hresetn rises not refused");
+    list_clear();
+    list_add(ID, 1'b0, '0);
+    list_add(ID, 1'b0, '0, BYTE);
+    list_run();
+    if (list_result[0] != RESULT_OKAY) begin
+      fail("ID read in the first cycle after hresetn rises not answered");
+    end else begin
+      check(list_rdata[0], 32'h5750_4501, "ID in the first cycle after hresetn rises");
+    end
+    if (list_result[1] != RESULT_ERROR) begin
+      fail("byte read in the second cycle after hresetn rises not refused");
     end
     ahb_reset(AHB_RESET_MIN);
     ahb_write(RATIO, 32'h0000_5555, RESULT_ERROR);
     ahb_write(RATIO, 32'h0000_6666);
+    expect_read(RATIO, 32'h0000_6666);
+    ahb_reset(AHB_RESET_MIN);
+    list_clear();
+    list_add(HSTAT, 1'b0, '0);
+    list_add(RATIO, 1'b1, 32'h0000_5656);
+    list_run();
+    if (list_result[0] != RESULT_OKAY) begin
+      fail("HSTAT read in the first cycle after hresetn rises not answered");
+    end else begin
+      check(list_rdata[0], 32'h0, "HSTAT in the first cycle after hresetn rises");
+    end
+    if (list_result[1] != RESULT_ERROR) begin
+      fail("core write in the second cycle after hresetn rises not refused");
+    end
     expect_read(RATIO, 32'h0000_6666);
     ahb_reset(AHB_RESET_MIN);
     repeat (2) @(posedge hclk);
@@ -796,6 +820,10 @@ module tb_ahb;
       write_result = list_result[0];
       repeat (2) @(posedge hclk);
       ahb_read(RATIO, data, result);
+      if (result != RESULT_OKAY) begin
+        fail($sformatf("hclk reset step %0d: read in the third cycle after hresetn rises, result %0d",
+                       step, result));
+      end
       if (ratio_writes - writes_before > 1) begin
         fail($sformatf("hclk reset step %0d: write done %0d times", step, ratio_writes - writes_before));
       end
