@@ -8,10 +8,17 @@ PLACED_DEF := build/flow/3_place.def
 CHECKS := build/checks
 
 .PHONY: model-test bench signoff-function signoff-early ci signoff equiv equiv-synth equiv-netlists equiv-eco xcheck xcheck-rtl xcheck-netlist slvt-share \
-        keepout scan-shift port-spread
+        keepout scan-shift port-spread ahb-unit eco-ahb-unit-a1
 
 model-test:
 	python3 -m unittest discover -s model
+
+# AHB slave, register crossing and register file alone, on the base RTL and on A1's
+ahb-unit:
+	sh tb/unit/ahb/run.sh build/ahb/unit
+
+eco-ahb-unit-a1: build/eco/a1/design.json
+	sh build/eco/a1/tb/unit/ahb/run.sh build/eco/a1/ahb_unit
 
 # Bench, coverage and mutants on the RTL
 signoff-function:

@@ -66,12 +66,14 @@ if [ "$suite" = ci ]; then
   step eco_b0_bench signoff run signoff/wpe_b0.toml --only lock,design,bench --out build/eco/b0/signoff
   step eco_a1_bench signoff run signoff/wpe_a1.toml --only lock,design,bench --out build/eco/a1/signoff
   step eco_a1_mutants make eco-mutants-a1
+  step eco_a1_ahb_unit make eco-ahb-unit-a1
 else
   step flow make flow gds
   step signoff signoff run signoff/wpe.toml --record
 fi
 
 # Own checks on the flow's last layout and the RTL
+step ahb_unit make ahb-unit
 step equiv make equiv
 step xcheck_rtl make xcheck-rtl
 step xcheck_netlist make xcheck-netlist
@@ -97,6 +99,7 @@ fi
 # and A1
 if [ "$suite" = signoff ]; then
   step eco_sources make eco-sources
+  step eco_a1_ahb_unit make eco-ahb-unit-a1
   for revision in margin b0 a1; do
     step "eco_${revision}_layout" make "eco-layout-$revision"
     step "eco_${revision}_signoff" signoff run "signoff/wpe_$revision.toml" --record --out "build/eco/$revision/signoff"
