@@ -402,12 +402,20 @@ whole on A1's GDS with ``signoff run signoff/wpe_a1.toml --only drc --seed N -j 
      - 0
      - 140,828
      - 8
+   * - seed 26 (added beside run 25)
+     - 0
+     - 142,372
+     - 14
 
-Together the eight draws reached 31 of the 41 crossed windows, and 534 of the 1,080 windows in all. The other 10
-were drawn by none of the 20 draws read (the default and seeds 1 to 19) and have not been checked::
+Together the eight draws of the first pass reached 31 of the 41 crossed windows. None of the 20 draws read then
+(the default and seeds 1 to 19) held the other 10. Beside release 1.2's run (run 25), the windows of seeds 20 to 40
+were read in the same way. Seed 26 held ``33 22`` and ran whole (above). Seed 29 held ``32 18``, but its whole run
+was stopped after 39 of its 216 windows, so that release 1.2's run could have the machine, and that window is not
+checked. The other 19 seeds held none of the ten. The nine draws now reach 32 of the 41 crossed windows and 549 of
+the 1,080 windows in all. These nine have not been checked::
 
-    31 17   31 18   31 20   31 21   31 22   32 14   32 15   32 18   32 22   33 22
+    31 17   31 18   31 20   31 21   31 22   32 14   32 15   32 18   32 22
 
 (column and row, 9.882 x 9.760 um each from the die's origin, so x = 306 to 336 um and y = 137 to 225 um). They lie
-along the long vertical wires from the crossing at the top edge down to the regs island. Finding draws for them
-would take more seeds than the session had time for.
+along the long vertical wires from the crossing at the top edge down to the regs island. In 41 draws read, the
+check drew them once (``32 18``) or never, so its draw rarely reaches this part of the die.

@@ -277,13 +277,13 @@ tracks. A dash means the stage was not reached.
      - 15,311 (sign-off)
      - ``23_a1.rst``
    * - 24
-     - cbf70d8 (release 1.1's A0 GDS; the sign-off's DRC check alone with seeds 5 to 7)
+     - cbf70d8 (release 1.1's A0 GDS; the sign-off's DRC check alone with seeds 5 to 9 and 11)
      - DRC on 216 windows in each draw
      - as run 19
      - as run 19
      - as run 19
      - as run 19
-     - 0 in every draw (seeds 5, 6, 7), 532 windows drawn in all
+     - 0 in every draw (seeds 5 to 9 and 11), 582 windows drawn in all
      - as run 19
      - as run 19
      - ``24_drc_seeds.rst``
