@@ -5,12 +5,14 @@ WPE integration notes
 WPE is a hard block of one flat ASAP7 level, ``wpe``, with a die of 395.28 x 263.52 um (104,164 um2) and its origin
 at the lower-left corner. The core is 390.96 x 259.20 um, 2.16 um inside the die on every side. The block holds 36
 SRAM macros (16 ``fakeram_256x128`` window banks, 12 ``fakeram_256x64`` statistics macros and 8 ``fakeram7_64x256``
-CTU macros), routes its signals on M2 to M7 and carries only supply on M8 and M9. It is handed over in two
-revisions with the same outline and pins. A0 is the base revision, the frozen RTL and its layout, and B0 adds the
-cost-margin and rotating-priority ECOs. Every figure below comes from run 12, the base revision's closed database,
-which one call of ``make signoff`` built and checked from a clean checkout of commit 6b06d75. Its routed layout is
-byte for byte that of run 11. Releases 1.0 (commit e1e78c0, run 17) and 1.1 (commit cbf70d8, run 19) made the
-layouts of A0, the margin revision and B0 again from a clean checkout, byte for byte those of runs 12, 15 and 16.
+CTU macros), routes its signals on M2 to M7 and carries only supply on M8 and M9. It is handed over in four
+revisions with the same outline and pins. A0 is the base revision, the frozen RTL and its layout. The margin
+revision adds the cost margin as an ECO, B0 adds the rotating priority on top of it, and A1 adds a status bit and a
+new ``ID`` to A0 in metal alone. Every figure below comes from run 12, the base revision's closed database, which
+one call of ``make signoff`` built and checked from a clean checkout of commit 6b06d75. Its routed layout is byte
+for byte that of run 11. Releases 1.0 (commit e1e78c0, run 17), 1.1 (commit cbf70d8, run 19) and 1.2 (commit
+e392981, run 25) made the layouts again from a clean checkout, byte for byte those of runs 12, 15, 16 and, in 1.2,
+23. The release notes list what each release carries.
 
 Pins
 ====
@@ -154,9 +156,9 @@ The block's supply straps on M5 to M9 do pass over it, so the monitor must use M
 The abstract leaves M1 to M4 open over the keep-out, so the top can place the monitor there without editing the
 view. On each of these layers it holds two obstruction rectangles, from (0, 0) to (395.28, 238.52) um and from
 (0, 238.52) to (370.28, 263.52) um, while M5 to M9 are obstructed over the whole outline. ``make views`` checks
-the abstract against the floorplan's keep-out and fails if any obstruction on M1 to M4 covers part of it. Note
-that the abstracts of run 12 and of release 1.1 still obstruct every layer over the keep-out, so a top that uses
-them has to cut the obstruction back there.
+the abstract against the floorplan's keep-out and fails if any obstruction on M1 to M4 covers part of it. Release
+1.2 is the first to carry this abstract. Those of run 12 and of releases 1.0 and 1.1 obstruct every layer over the
+keep-out, so a top that still uses them has to cut the obstruction back there.
 
 Views
 =====
@@ -249,9 +251,9 @@ have the same pins, outline, clocks, budgets and resets.
   traces and shifts every chain of each ECO layout.
 
 ``make views`` writes A0's views into ``build/flow/views``, B0's into ``build/eco/b0/flow/views`` from B0's ECO
-layout, and A1's into ``build/eco/a1/flow/views``. The abstract matches A0's, since pins and outline stay, and each mode's SDC keeps A0's budgets with
-its reference pins resolved again on B0's layout. The GDS, the netlist, the SPEF and the four timing models
-differ. The margin revision is signed off by its own configuration (run 15). B0's layout misses setup at SS by
+layout, and A1's into ``build/eco/a1/flow/views``. The abstract matches A0's, since pins and outline stay, and
+each mode's SDC keeps A0's budgets with its reference pins resolved again on B0's layout. The GDS, the netlist,
+the SPEF and the four timing models differ. The margin revision is signed off by its own configuration (run 15). B0's layout misses setup at SS by
 41.8 ps and its sign-off fails (run 16), so its views are for trial integration only and must not be used for
 sign-off at the top.
 
@@ -277,12 +279,13 @@ specification*, Metal-only revision A1).
 Open items
 ==========
 
-* B0 is not signed off: release 1.1 (commit cbf70d8, run 19) hands it over with SIGNOFF OPEN on ``wpe_b0``, its
-  setup miss at SS and its count of changed instances standing as open rows in ``signoff/pending``. Its
+* B0 is not signed off: release 1.2 (commit e392981, run 25) hands it over with SIGNOFF OPEN on ``wpe_b0``, as
+  release 1.1 did, its setup miss at SS and its count of changed instances standing as open rows in
+  ``signoff/pending``. Its
   rotating grant lies on paths from the engines' request state through the clash terms and the grant to the
   macro address registers and the engines' slot clock-gate enables, which have 37 to 65 ps of setup slack at SS in
   the base. The ECO's grant logic adds 100 to 180 ps there, and no ECO within 300 changed instances has met setup
-  at SS so far (runs 16, 17 and 19: -41.8 ps at 241 endpoints, 685 changed instances; run 16's later trials, the
+  at SS so far (runs 16, 17, 19 and 25: -41.8 ps at 241 endpoints, 685 changed instances; run 16's later trials, the
   hand-mapped grants among them, -36.6 ps at best). B0's timing models therefore hold paths that miss setup at
   SS, and its SS model is not fit for closing a top at the core clock. The same patched RTL laid out by the whole
   flow on A0's floorplan and pins (run 18, ``make b0-flow``) passes sign-off under ``signoff/wpe_b0_flow.toml``,

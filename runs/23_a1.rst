@@ -191,8 +191,8 @@ From the layout stage's report::
 
 The difference of the two DEFs (``make eco-windows-a1``) shows 26 nets whose routing changed: the 25 touched nets
 and ``net2608`` (a BUFx2 to BUFx3 link of 42 um at x = 315 um, below the crossing), which the detailed router
-routed again in the pass that cleared the short. Three more nets (the leaf ``clknet_leaf_127_clk``, a scan enable and a scan link) keep
-their routing, and only the flop's new name shows in their pin lists. The new wires cross 41 of the die's 1,080
+routed again in the pass that cleared the short. Three more nets (the leaf ``clknet_leaf_127_clk``, a scan enable
+and a scan link) keep their routing, and only the flop's new name shows in their pin lists. The new wires cross 41 of the die's 1,080
 DRC windows.
 
 Proof
