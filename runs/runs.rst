@@ -287,6 +287,17 @@ tracks. A dash means the stage was not reached.
      - as run 19
      - as run 19
      - ``24_drc_seeds.rst``
+   * - 25
+     - e392981 (release 1.2: make signoff from a clean checkout, A1 beside the three revisions of release 1.1)
+     - A0, margin revision, B0 and A1, routed, four whole sign-off runs and the views
+     - A0 +5.8, margin +6.4, B0 -41.8 (sign-off, open row), A1 +5.8
+     - B0 -4,450 (sign-off)
+     - +11.6 / +11.7 / +10.0 / +11.6 at FF (sign-off)
+     - as runs 13, 15, 16 and 23
+     - 0
+     - 96,863 / 96,961 / 97,122 / 96,863
+     - 15,311 / 15,324 (A0 / margin, sign-off)
+     - ``25_release.rst``
 
 B0 as an ECO
 ------------
