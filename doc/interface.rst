@@ -348,10 +348,11 @@ the *WPE block specification*, and the testbench checks that range. If a context
 reset, because its first round came without ``first_block``, the result carries cost 262,143 and its vector and
 reference fields are undefined.
 
-Results of one context leave in the order of their rounds. Results of the two contexts can leave in any order
-relative to each other. ``res_valid`` stays high with ``res_data`` unchanged until the transfer. The result queue
-holds four results. A new round is not accepted while four rounds have results that have not yet left, whether
-they are queued or still being evaluated.
+Results of one context leave in the order of their rounds. Results of the two contexts leave in the order in which
+they enter the result queue, and of two that enter in one cycle, the round that started first leaves first.
+``res_valid`` stays high with ``res_data`` unchanged until the transfer. The result queue holds four results. A new
+round is not accepted while four rounds have results that have not yet left, whether they are queued or still being
+evaluated.
 
 Picture link
 ------------
@@ -410,7 +411,8 @@ transfers to the same destination, with no transfer of any destination between t
 
 The block takes one beat per cycle. ``win_ready`` drops only in reset. For a beat transferred in cycle ``t``, a
 read of the same word by an engine granted in cycle ``t + 1`` or earlier sees the old word, and one granted in
-``t + 3`` or later sees the new word. Engine reads of the target macro are refused in ``t + 2``.
+``t + 3`` or later sees the new word. Engine reads of the target macro are refused in ``t + 2``. An ``h = 0`` CTU
+beat writes nothing and refuses no read.
 
 The motion estimator orders fills and evaluations. A pair reads the windows and its CTU buffer from its first
 position until its last, and its cost is exact only if none of the words it reads is written meanwhile. Writing the
@@ -428,7 +430,7 @@ ignored, every beat of a burst is a single access, and ``ahb_haddr[1:0]`` is ign
 * Any access with ``ahb_hsize`` other than word ends with an ERROR response and has no effect.
 * Addresses 0x000 to 0x0FC are answered by the ``hclk`` side with no wait states.
 * Addresses 0x100 to 0xFFC are core registers. The slave holds ``ahb_hreadyout`` low while the access crosses to
-  the core and back, at most 16 ``hclk`` cycles when the core is out of reset.
+  the core and back, at most 16 ``hclk`` cycles at the rated clocks when the core is out of reset.
 * While the core is in reset, as ``HSTAT.core_in_reset`` shows, every access to 0x100 and above ends with an ERROR
   response and has no effect.
 * Unmapped addresses read 0 and ignore writes, with an OKAY response. Writes to read-only registers are ignored.
@@ -527,9 +529,9 @@ Register map
 ``ID`` reads 0x57504501 on the base revision (A0), the margin revision and B0, and 0x57504502 on A1. Software
 can tell from it whether ``STATUS.solve_ignored`` exists.
 
-``ID`` and ``HSTAT`` live in the ``hclk`` domain and always answer. ``HSTAT.core_in_reset`` is the core reset
-state seen through a synchroniser. It becomes 1 at most 8 ``hclk`` cycles after ``rst_n`` falls and 0 at most 8
-``hclk`` cycles after ``rst_n`` rises.
+``ID`` and ``HSTAT`` live in the ``hclk`` domain and always answer. ``HSTAT.core_in_reset`` is the core reset state
+seen through a synchroniser. It becomes 1 at most 4 ``clk`` plus 4 ``hclk`` cycles after ``rst_n`` falls, and 0 at
+most 4 ``clk`` plus 4 ``hclk`` cycles after it rises, so at most 8 ``hclk`` cycles at the rated clocks.
 
 ``STATUS.stats_busy`` is 1 from the first beat of a picture until its histogram is written, and then
 ``picture_done`` is set, about 36 ``clk`` cycles after the picture's last beat. ``picture_done`` stays set until
@@ -635,8 +637,9 @@ block specification*, Resets: ``rst_n`` at least 16 ``clk`` and 4 ``hclk`` cycle
    * - ``hresetn`` falls
      - The slave still takes address phases at the first two ``hclk`` edges with ``hresetn`` low. From the third
        edge it is in reset. It drives ``ahb_hreadyout = 1`` and ``ahb_hresp`` OKAY and takes no address phase. The
-       fabric master shares ``hresetn`` and issues none. A core-register access still waiting at the third edge is
-       dropped. The core and its links carry on.
+       fabric master shares ``hresetn`` and drives ``IDLE`` from the third edge, as AHB-Lite requires of a master
+       in reset. A core-register access still waiting at the third edge is dropped. The core and its links carry
+       on.
    * - ``hresetn`` rises
      - The slave is reset for the last time at the second ``hclk`` edge with ``hresetn`` high. A master released
        with ``hresetn`` can start a transfer at either of these two edges. ``ID`` and ``HSTAT`` answer it normally,

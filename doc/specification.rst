@@ -123,19 +123,18 @@ Latency
 -------
 
 We count latency as the testbench measures it, from the cycle of a candidate's handshake to the first cycle in
-which ``res_valid`` is 1 with its round's result. A lone candidate accepted in cycle 0 sees its result in cycle
-45. In a round of ``ENGINES`` candidates transferred on consecutive cycles the last candidate comes
-``ENGINES - 1`` cycles after the first, so the first candidate waits ``44 + ENGINES`` cycles. At four engines
-that is 48, which is exactly the requirement's bound, and the workload run measures 48. Five engines would give
-49. No stage can be added on the path from candidate to result without missing the bound.
+which ``res_valid`` is 1 with its round's result. A lone candidate accepted in cycle 0 that completes sees its
+result in cycle 45. In a round of ``ENGINES`` candidates transferred on consecutive cycles the last candidate comes
+``ENGINES - 1`` cycles after the first, so the first candidate waits ``44 + ENGINES`` cycles. At four engines that
+is 48, which is exactly the requirement's bound, and the workload run measures 48. Five engines would give 49. No
+stage can be added on the path from candidate to result without missing the bound.
 
-The bound covers every candidate of a round of up to ``ENGINES`` candidates transferred on consecutive cycles
-whose reads meet no refusal, with ``res_ready`` high. If both contexts push a result in the same cycle, the
-round that started first leaves first. The younger round started at least two cycles after the older one, so it
-still meets the bound one cycle later. An earlier version put context 0 first in that case, and a round of
-context 1 then came out at 49 cycles when the other context's short round was dropped early enough to finish
-with it (*Design review*, D1). A round sent with gaps between its candidates is outside the bound. Its result
-still comes 45 cycles after its last candidate, so its first candidate can see more than 48.
+The bound covers every candidate of a round of up to ``ENGINES`` candidates transferred on consecutive cycles whose
+reads, and those of every pair still running when its first candidate is accepted, meet no refusal, with
+``res_ready`` high. If both contexts push a result in the same cycle, the round that started first leaves first.
+The younger round started at least two cycles after the older one, so it still meets the bound one cycle later. A
+round sent with gaps between its candidates is outside the bound. Its result still comes 45 cycles after its last
+candidate, so its first candidate can see more than 48.
 
 Throughput
 ----------
@@ -197,12 +196,13 @@ odd position of the same row.
 DMA writes
 ----------
 
-A ``win_`` beat is registered at the pins and then decoded into a registered macro write, so that the grant and
-the macro pin registers see only flops and not the port registers at the south edge. For a beat accepted in cycle
+A ``win_`` beat is registered at the pins and then decoded into a registered macro write, so that the grant and the
+macro pin registers see only flops and not the port registers at the south edge. For a beat accepted in cycle
 ``t``, engine reads of the target macro are refused in ``t + 2``, the write is registered at the macro pins at the
-end of ``t + 2``, and the macro is written at the end of ``t + 3``. A read granted in ``t + 1`` or earlier sees
-the old word and a read granted in ``t + 3`` or later the new one. The write path never stalls, so ``win_ready``
-stays 1 except in reset and a fill runs at one beat per cycle.
+end of ``t + 2``, and the macro is written at the end of ``t + 3``. An ``h = 0`` CTU beat writes nothing and
+refuses no read. A read granted in ``t + 1`` or earlier sees the old word and a read granted in ``t + 3`` or later
+the new one. The write path never stalls, so ``win_ready`` stays 1 except in reset and a fill runs at one beat per
+cycle.
 
 The CTU macros have no write mask, so the write path keeps the ``h = 0`` half of a CTU word and writes the whole
 256-bit word when its ``h = 1`` beat arrives, with the held half below it. The RTL does not check that the two
@@ -279,13 +279,15 @@ flop is set as follows:
 * Inside a round, while the next candidate has not come yet, ``cand_ready`` is 1 if any unreserved engine
   exists.
 * Between rounds, with a first candidate waiting at the port, ``cand_ready`` is 1 when its round of ``n``
-  candidates fits: for every ``k = 0 .. n-1`` at least ``k + 1`` engines are free within ``k`` cycles. In
-  addition the previous result of its context must have entered the result queue or be entering it in that
-  cycle, and fewer than four rounds may have results that have not yet left on ``res_``.
+  candidates fits: for every ``k = 0 .. n-1`` at least ``k + 1`` engines are free within ``k`` cycles. In addition
+  the previous result of its context must have entered the result queue or be entering it in that cycle, and fewer
+  than four rounds may have results that have not yet left on ``res_``, counted at the start of that cycle, so a
+  result that leaves in it still counts.
 * Between rounds with nothing offered, ``cand_ready`` is 1 only if a round of ``ENGINES`` candidates would fit,
-  both contexts have no round outstanding and the result count allows one more. A first candidate that arrives
-  while ``cand_ready`` is 0 is judged by its own round size and context in the next decision, so it is taken in
-  its second cycle at the port at the earliest.
+  both contexts have no round outstanding, counting a result that enters the result queue in that cycle as no
+  longer outstanding, and the result count allows one more. A first candidate that arrives while ``cand_ready`` is
+  0 is judged by its own round size and context in the next decision, so it is taken in its second cycle at the
+  port at the earliest.
 
 Later candidates of a round therefore take any unreserved engine and never wait, in particular never behind the
 other context. The first candidate's check lets candidate ``k`` of a back-to-back round start on an engine that
@@ -321,9 +323,9 @@ scheme.
 
 Each engine reports the contexts of the pairs it holds, in its next-pair register or still live in its pipeline.
 A round's result is pushed into the result queue (four entries) in the first cycle in which the round's last
-candidate has been dispatched and no engine holds a pair of the context. A round whose pairs were all dropped
-still produces a result, with a completed count of 0. If both contexts push in one cycle, context 0's result goes
-first.
+candidate has been dispatched and no engine holds a pair of the context. A round whose pairs were all dropped still
+produces a result, with a completed count of 0. If both contexts push in one cycle, the round that started first
+goes first.
 
 Early drop and the threshold register
 -------------------------------------
@@ -336,9 +338,10 @@ accumulates nothing more and releases its engine. Data of the dropped pair still
 pair tag. The exact timing, for a pair whose position ``p`` is granted in cycle ``g_p``, is:
 
 * ``C_p`` is in the cost register at the end of cycle ``g_p + 8``.
-* In cycle ``g_p + 9`` it is compared with ``T`` as ``T`` stands in that cycle. On ``C_p > T`` the pair is
-  dropped, positions granted to it after ``p`` are discarded, and the engine is free again (``rem = 0``) from
-  cycle ``g_p + 10``.
+* In cycle ``g_p + 9`` it is compared with ``T`` as ``T`` stands in that cycle. On ``C_p > T`` the pair is dropped,
+  positions granted to it after ``p`` are discarded, and the engine is free again (``rem = 0``) from cycle
+  ``g_p + 10``. A pair waiting in the next-pair register starts in ``g_p + 9`` instead, so its position 0 can be
+  granted in ``g_p + 10``.
 * The compare is made for every position including 31, so a pair whose final cost is over ``T`` is dropped, not
   completed.
 * A pair that survives position 31 finishes. The select runs in cycle ``g_31 + 9`` (43 without refusals) and
@@ -719,9 +722,9 @@ every flop on the same edge and the maximum delay constraint does not time the a
 neither would show the fault. With both edges synchronised the reset reaches the logic as an ordinary synchronous
 signal that static timing covers. For the same reason the held address and data flops of the crossing have no
 reset at all, so a reset of the sending side cannot change what the receiving side copies. The ``hclk`` side also
-raises its request three ``hclk`` cycles after it has taken the write data. A master in reset may drive anything
-from the moment ``hresetn`` falls, and the synchroniser needs up to three edges to show it, so a write whose data
-was taken under reset is dropped before its request goes out.
+raises its request three ``hclk`` cycles after it has taken the write data. A master in reset drives ``IDLE``, but
+its write data can be anything from the moment ``hresetn`` falls, and the synchroniser needs up to three edges to
+show it, so a write whose data was taken under reset is dropped before its request goes out.
 
 A reset of one domain alone does the following.
 
