@@ -19,7 +19,7 @@ OPENROAD := openroad -threads $(NUM_CORES)
 .PHONY: flow synth count floorplan scan place cts grt route final gds images check-floorplan FORCE
 .DELETE_ON_ERROR:
 
-flow: final images check-floorplan $(if $(GRANT_RESERVE),reserve)
+flow: final images check-floorplan $(if $(GRANT_RESERVE),reserve) final-slack
 
 # Stage inputs by content
 # Each stage's .sum holds the sums of the files it reads and the settings it takes. It is rewritten only when
@@ -151,6 +151,15 @@ $(BUILD)/final.sum: $(BUILD)/route.sum FORCE
 $(BUILD)/6_final.odb: $(BUILD)/final.sum $(BUILD)/5_route.odb
 	$(call run_stage,final)
 	@if [ -f $(REPORTS_DIR)/final_checks.txt ]; then cat $(REPORTS_DIR)/final_checks.txt; fi
+
+# Slack gate
+# The final stage's worst setup and hold slack of each corner must be 0 or more, unless signoff/pending lists the
+# item under final_slack:LEVEL (flow/final_slack.py). It reads the final reports alone, so it runs every time.
+SLACK_LEVEL ?= wpe
+.PHONY: final-slack
+
+final-slack: $(BUILD)/6_final.odb
+	python3 flow/final_slack.py --reports $(REPORTS_DIR) --level $(SLACK_LEVEL)
 
 # GDS
 # KLayout merges the cells' layouts into the routed DEF, as the platform's own flow does, with a technology

@@ -31,7 +31,7 @@ eco_cone_options_margin :=
 eco_cone_options_b0 := --no-covers
 
 .PHONY: eco-layout eco-checks $(foreach revision,$(ECO_REVISIONS),eco-layout-$(revision) eco-synth-$(revision) \
-        eco-checks-$(revision) eco-views-$(revision))
+        eco-final-slack-$(revision) eco-checks-$(revision) eco-views-$(revision))
 
 eco-layout: $(foreach revision,$(ECO_REVISIONS),eco-layout-$(revision))
 eco-checks: $(foreach revision,$(ECO_REVISIONS),eco-checks-$(revision))
@@ -44,7 +44,11 @@ define eco_revision
 eco_flow_$(1) := $(ECO_ROOT)/$(1)/flow
 eco_rtl_$(1) := $(ECO_ROOT)/$(1)/rtl/files.f
 
-eco-layout-$(1): $$(eco_flow_$(1))/6_final.gds $$(eco_flow_$(1))/eco.png
+eco-layout-$(1): $$(eco_flow_$(1))/6_final.gds $$(eco_flow_$(1))/eco.png eco-final-slack-$(1)
+
+# Slack gate of the ECO layout, as the flow's own (flow/final_slack.py), under the revision's configuration name
+eco-final-slack-$(1): $$(eco_flow_$(1))/6_final.odb
+	python3 flow/final_slack.py --reports $$(eco_flow_$(1))/reports --level wpe_$(1)
 
 # Synthesis of the patched RTL, by the flow's own rule, so that the equivalence check finds the same netlist,
 # and again on the shorter period for the cones
@@ -144,8 +148,8 @@ B0_FLOW := build/b0flow
 .PHONY: b0-flow b0-flow-checks b0-flow-views
 
 b0-flow: eco-sources $(BASE_FLOW)/6_final.odb
-	@$(MAKE) --no-print-directory gds images BUILD=$(B0_FLOW) RTL_LIST=$(ECO_ROOT)/b0/rtl/files.f \
-	  PIN_PLACES_DEF=$(BASE_FLOW)/6_final.def
+	@$(MAKE) --no-print-directory gds images final-slack BUILD=$(B0_FLOW) RTL_LIST=$(ECO_ROOT)/b0/rtl/files.f \
+	  PIN_PLACES_DEF=$(BASE_FLOW)/6_final.def SLACK_LEVEL=wpe_b0_flow
 
 b0-flow-checks:
 	$(MAKE) --no-print-directory -k $(ECO_CHECKS) BUILD=$(B0_FLOW) RTL_LIST=$(ECO_ROOT)/b0/rtl/files.f \
@@ -184,13 +188,18 @@ eco-feasibility-a1:
 	done
 	@grep -E "^  (clock|slack)|^(base|edited)" $(A1_FEASIBILITY)/estimate_slow.txt $(A1_FEASIBILITY)/estimate_fast.txt
 
-.PHONY: eco-layout-a1 eco-synth-a1 eco-checks-a1 eco-views-a1 eco-slack-a1 eco-masks-a1 eco-windows-a1
+.PHONY: eco-layout-a1 eco-synth-a1 eco-checks-a1 eco-views-a1 eco-slack-a1 eco-final-slack-a1 eco-masks-a1 \
+        eco-windows-a1
 
 eco-synth-a1:
 	@test -f $(ECO_ROOT)/a1/rtl/files.f || { echo "no patched sources in $(ECO_ROOT)/a1: run make eco-sources"; exit 1; }
 	@$(MAKE) --no-print-directory synth BUILD=$(A1_FLOW) RTL_LIST=$(ECO_ROOT)/a1/rtl/files.f GRANT_RESERVE=
 
-eco-layout-a1: $(A1_FLOW)/6_final.gds $(A1_FLOW)/eco.png eco-synth-a1
+eco-layout-a1: $(A1_FLOW)/6_final.gds $(A1_FLOW)/eco.png eco-synth-a1 eco-final-slack-a1
+
+# Slack gate of A1's layout, as the flow's own (flow/final_slack.py)
+eco-final-slack-a1: $(A1_FLOW)/6_final.odb
+	python3 flow/final_slack.py --reports $(A1_FLOW)/reports --level wpe_a1
 
 $(A1_FLOW)/eco.sum: FORCE
 	@test -f $(BASE_FLOW)/6_final.odb || { echo "no base layout in $(BASE_FLOW)"; exit 1; }
