@@ -12,7 +12,8 @@ for example final_slack:wpe_b0:setup/func/slow. The final stage times one mode, 
 mode with the scan paths open to repair), named func here. As with the own checks of the landing test, a listed
 item that meets 0 fails too, so that its row is removed, and so does a row of the level that names no item the
 stage times. A missing report, a line that is not a path group's slack, or a report without any path group fails
-the step. A slack written as -0.0 is below 0.
+the step. A slack written as -0.0 is below 0. The gate's lines go to REPORTS/final_slack_gate.txt, beside the
+stage's own final_slack.txt (worst slack and total negative slack).
 """
 
 import argparse
@@ -71,7 +72,7 @@ def main():
     parser.add_argument("--corners", nargs="+", default=["slow", "fast"])
     parser.add_argument("--mode", default="func")
     parser.add_argument("--pending", default="signoff/pending")
-    parser.add_argument("--out", help="where to write the gate's lines (default: REPORTS/final_slack.txt)")
+    parser.add_argument("--out", help="where to write the gate's lines (default: REPORTS/final_slack_gate.txt)")
     args = parser.parse_args()
 
     rows = pending_rows(args.pending, args.level)
@@ -108,7 +109,7 @@ def main():
         lines.append(f"FAIL  {args.pending} lists {KEY}:{args.level}:{item}, which the final stage does not time")
     lines.append(f"final slack of {args.level}: {passed} passed, {listed} open (listed), {failed} failed")
 
-    out = args.out or os.path.join(args.reports, "final_slack.txt")
+    out = args.out or os.path.join(args.reports, "final_slack_gate.txt")
     with open(out, "w") as report:
         report.write("\n".join(lines) + "\n")
     print("\n".join(lines))
