@@ -298,6 +298,18 @@ tracks. A dash means the stage was not reached.
      - 96,863 / 96,961 / 97,122 / 96,863
      - 15,311 / 15,324 (A0 / margin, sign-off)
      - ``25_release.rst``
+   * - 26
+     - f3f0cfd (the slack gate on the final stage's reports; layouts made again in an empty build folder)
+     - A0, margin revision, B0, A1 and B0 by the whole flow, routed, each judged by the gate; the final stage timed
+       against two faulty copies of the constraints
+     - A0 0.0, margin +1.8, B0 -44.4 (listed), A1 0.0, B0 by the whole flow +2.1
+     - not read
+     - +11.7 / +11.8 / +10.0 / +11.7 / +11.2 at FF
+     - as runs 12, 15, 16, 23 and 18
+     - 0
+     - 96,863 / 96,961 / 97,122 / 96,863 / 98,402
+     - as runs 12, 15, 16, 23 and 18
+     - ``26_slack_gate.rst``
 
 B0 as an ECO
 ------------
